@@ -184,6 +184,7 @@ module cse #(
   ) u_cmd_monitor (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .rd_latency        (rd_latency),
@@ -218,6 +219,7 @@ module cse #(
   ) u_fault_injector (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .inject_en         (inject_en),
     .cmd_region        (cmd_region),
     .cmd_row           (cmd_row),
@@ -342,6 +344,7 @@ module cse #(
   cse_write_checker u_write_checker (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .check_en             (check_en),
     .poison               (poison),
     .spare_device         (spare_device),
@@ -428,12 +431,12 @@ module cse #(
     .cfg_ack    (cfg_ack),
     .core_clk   (core_clk),
     .core_rst_n (rst_n),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata)
+    .core_req   (reg_req),
+    .core_write (reg_write),
+    .core_addr  (reg_addr),
+    .core_wdata (reg_wdata),
+    .core_ack   (reg_ack),
+    .core_rdata (reg_rdata)
   );
 
   cse_regs #(
@@ -441,12 +444,12 @@ module cse #(
   ) u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
+    .req            (reg_req),
+    .write          (reg_write),
+    .addr           (reg_addr),
+    .wdata          (reg_wdata),
+    .ack            (reg_ack),
+    .rdata          (reg_rdata),
     .bus_addr       (bus_addr),
     .bus_wdata      (bus_wdata),
     .bus_write      (bus_write),

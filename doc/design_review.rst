@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case
+were kept. Rows 1 to 10 are the findings of that review. Rows 11 to 15 are later
+cases that changed the architecture and were reviewed the same way. The last
+column names the bench run or flow run that covers each row. Results are kept
+with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Lane framing depends on the reset phase. With rx_clk1 60 ps behind rx_clk0 and the
+       release between their edges, lane 0 holds each half one FIFO entry later than lane 1,
+       and every codeword joins halves of two different bursts. A core reset or lane
+       restart shifts a lane against its commands in the same way, and the Gray pointers
+       report nothing.
+     - serious
+     - The read pointer is started afresh from the synchronised write pointer after every
+       reset and lane restart. A per-lane trim of 0 to 3 cycles and a training step on reads
+       of known data, using a capture register per lane, set the trims and both latency
+       registers.
+     - phases, resets
+   * - 2
+     - Read to transmit latency exceeds nine cycles. Capture to FIFO write, C0, C1 and C2
+       take four cycles, and with residence between 3 and 5 cycles pin to pin reaches about
+       9.2 cycles.
+     - serious
+     - Injection feeds the transmit flops straight after C0, and the residence was
+       lowered. The worst case with start phase, trim and drift is now derived in the
+       specification (see row 11).
+     - drift
+   * - 3
+     - The transmit window cannot be met with core_clk passed through a mux as data. After
+       uncertainty the window is +10/-32 ps, and with a 300 ps tree and 60 ps of mux and
+       buffer, 5% derate on both uncredited paths calls for 26 ps of lead for setup but
+       allows at most 4 ps for hold.
+     - serious
+     - Flop-launched DDR outputs (a rising and a falling flop joined by XOR), and tx_clk
+       from an identical toggling pair, all on one last common buffer per lane, so that
+       only about 150 ps is derated. Tried on one lane at placement first. The core_clk pin
+       may move to the west edge between the lanes.
+     - placed and routed timing of tx_data against tx_clk and the per-lane pin table
+   * - 4
+     - One burst can raise three marks. With threshold 8 and devices 1, 4 and 6 at count 7,
+       single-DQ faults in codewords 0, 1 and 2 bring all three to the threshold while no
+       mark is set, and the decoder has no rule for three erasures.
+     - serious
+     - At most two marks per region, the lowest-numbered devices first, threshold 1 to 31
+       (0 never marks). The pick is part of the one-cycle loop and of its placed timing.
+     - marks, placed timing of the mark loop
+   * - 5
+     - Real module errors are classed miscorrected. A module codeword with one flipped bit
+       and no injection is corrected by the host, differs from the data as received, and
+       was classed miscorrected. A zero syndrome under marks would also have counted as a
+       correction.
+     - serious
+     - A zero syndrome is clean under any marks, a correction is a symbol the decoder
+       changes, and the class is taken against the host's decode of the uninjected
+       codeword under the same marks, in P3 outside the loop. A codeword that the host
+       cannot decode by itself is flagged as a module error.
+     - module_errors
+   * - 6
+     - Software writes to the mark table are lost. The entry of burst N + 1 is read early,
+       software clears the marks of that region in a free write cycle, and the write-back
+       of N + 1 restores them.
+     - serious
+     - Software writes pass through the burst update stage and its bypass, and the
+       specification states which burst first sees one.
+     - marks
+   * - 7
+     - DDR5 commands can issue on any CK edge, so a burst could start in the middle of a
+       lane word.
+     - serious if it occurs
+     - None in the block. The PHY aligns every burst to a lane word (half A in one rx_clk
+       cycle, half B in the next), which one half-burst and four codewords per cycle
+       imply. The interface states it as a PHY obligation.
+     - none, an obligation on the PHY
+   * - 8
+     - Reset does not reach gated registers, and the mark table powers up full. Registers
+       behind clock gates that open only on a write keep their start values, so from all
+       ones the lane restart bits stay set and every region holds ten marks.
+     - serious
+     - Clock gates are open while their domain's reset is asserted. An entry-valid flop per
+       region makes an unwritten entry read as zero, and the shadow line valid bits are
+       flops cleared the same way.
+     - gate-level simulation from all ones and random starts (sign-off gatesim check), the
+       four-state reset simulation
+   * - 9
+     - Descriptor and window writes during traffic mix old and new settings. A read matched
+       by descriptor 3 at command time is corrupted with descriptor 3's new device at data
+       time.
+     - minor
+     - The specification states which burst first sees each configuration write, and a
+       window base write clears the line valid bits. Rows 13 and 14 complete the fix.
+     - descriptors, window
+   * - 10
+     - The locked cell limit passes a design of twice the planned 50,000 cells.
+     - minor
+     - None. The limit is a ceiling, because synthesis settings alone move the count by
+       half. The planned count is held by the figure at first synthesis and the
+       FAULT_DESCRIPTORS setting.
+     - cell count of the first synthesis run
+   * - 11
+     - FIFO residence falls to 0.5 cycle under drift. Started between 1.5 and 2.5 cycles, a
+       full cycle of drift leaves half a cycle, while the crossing is only bounded to one
+       full cycle, so C0 can load an entry that is still settling.
+     - serious
+     - The read pointer starts one cycle later, so residence begins between 2.5 and 3.5
+       cycles and stays between 1.5 and 4.5 over a full cycle of drift either way. The
+       latency was recounted with the trim and holds nine cycles for trims up to 2.
+     - drift, phases
+   * - 12
+     - The shadow window stored raw read data. A read of a line with a real single-symbol
+       module error stores the error, the host corrects it and scrubs the corrected data
+       back, and the correct scrub is reported as a mismatch.
+     - serious
+     - The window stores the host-corrected decode of the uninjected burst. A line with an
+       uncorrectable codeword is made invalid. Capture and compare take place at the same
+       pipeline offset.
+     - module_errors, window
+   * - 13
+     - A read in flight refilled the window with data of the old rows. The window base is
+       written while a read of the old rows is in flight, its capture lands after the valid
+       bits were cleared, and the line becomes valid with old-row data.
+     - serious
+     - A window base write cancels the hit of every queued and in-flight burst.
+     - window
+   * - 14
+     - Rewriting a descriptor gave queued bursts the old match with the new corruption. A
+       read queued under descriptor 3's old region and row is corrupted with the new
+       devices and beats.
+     - serious
+     - All fields of a descriptor are committed together. The commit clears its match bit
+       in every burst not yet started and is held back one cycle between the halves of a
+       burst, so only commands taken afterwards use the new descriptor.
+     - descriptors, inject
+   * - 15
+     - Word alignment alone does not give a fixed command-to-data latency. Two reads whose
+       DDR5 commands issue on different CK phases can reach the lanes a different number
+       of core cycles after their command records, and one RD_LATENCY then frames one of
+       them on the wrong lane words.
+     - serious
+     - The interface states, as a PHY obligation, that half A follows its command record by
+       a constant number of core cycles for every CK phase, separately for reads and
+       writes.
+     - none, an obligation on the PHY
+
+The review also recomputed the following and found them to hold: the two-erasure
+formulas, the one-cycle mark loop as staged, the free cycles of the shadow
+macros, the macro areas and powers, the core estimate of 195 x 130 um, the
+read-lane window at 150 ps of insertion, the command, record and register
+budgets, and the SRAM paths with the derate for typical-only views. The
+specification restates the read-lane window with the split between setup and
+hold that follows from the position of the capture flops.

@@ -1,0 +1,624 @@
+=======================
+ROTANEV-CSE interface
+=======================
+
+The block sits between the interposer PHY and the host side of one DDR5
+subchannel. It receives every burst of the subchannel on two read lanes and the
+PHY's decoded commands on a command port, sends every burst on over two
+transmit lanes, and reports outcome records on a valid/ready port. Software
+controls it through a request/acknowledge register port on its own clock. This
+document gives everything that is seen at the ports and registers. The design
+behind it is described in *ROTANEV-CSE specification*.
+
+Ports
+=====
+
+Input and output delays of the command, record and register ports count from the
+mean clock arrival at the port registers. The read and transmit lanes are timed
+against their clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 13 57
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Timing and use
+   * - core_clk
+     - in
+     - 1
+     - 
+     - 1.0 GHz (100 MHz in scan shift), reference clock
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - active low, asserted asynchronously, released through a synchroniser
+   * - rx_clk0, rx_clk1
+     - in
+     - 1
+     - 
+     - 1.0 GHz, both edges, forwarded with read lane 0 and 1, mesochronous to core_clk
+   * - rx_data0, rx_data1
+     - in
+     - 80
+     - rx_clkL, both edges
+     - center-aligned, valid from 170 ps before to 170 ps after every edge at the pins
+   * - tx_clk0, tx_clk1
+     - out
+     - 1
+     - 
+     - forwarded clock of transmit lane 0 and 1, in phase with core_clk, high in the
+       first half of each cycle
+   * - tx_data0, tx_data1
+     - out
+     - 80
+     - tx_clkL, both edges
+     - edge-aligned, every pin switches within ±40 ps of its tx_clk edge
+   * - cmd_valid
+     - in
+     - 1
+     - core_clk
+     - input delay 400 ps, a command record is present
+   * - cmd_data
+     - in
+     - 56
+     - core_clk
+     - input delay 400 ps, command record
+   * - rec_valid
+     - out
+     - 1
+     - core_clk
+     - output delay 500 ps, an outcome record is offered
+   * - rec_data
+     - out
+     - 64
+     - core_clk
+     - output delay 500 ps, outcome record
+   * - rec_ready
+     - in
+     - 1
+     - core_clk
+     - input delay 500 ps, the receiver takes the record
+   * - cfg_clk
+     - in
+     - 1
+     - 
+     - 200 MHz (100 MHz in scan shift), asynchronous to all other clocks
+   * - cfg_rst_n
+     - in
+     - 1
+     - async
+     - active low, resets the cfg side of the register bridge only
+   * - cfg_req, cfg_write
+     - in
+     - 1
+     - cfg_clk
+     - input delay 2.5 ns, request and its direction (1 = write)
+   * - cfg_addr
+     - in
+     - 12
+     - cfg_clk
+     - input delay 2.5 ns, word address
+   * - cfg_wdata
+     - in
+     - 32
+     - cfg_clk
+     - input delay 2.5 ns, write data
+   * - cfg_rdata
+     - out
+     - 32
+     - cfg_clk
+     - output delay 2.5 ns, read data, valid while cfg_ack is high
+   * - cfg_ack
+     - out
+     - 1
+     - cfg_clk
+     - output delay 2.5 ns, one-cycle acknowledge
+   * - scan_en
+     - in
+     - 1
+     - 
+     - scan shift enable, low in functional mode
+   * - test_mode
+     - in
+     - 1
+     - 
+     - high in test, makes every reset synchroniser pass its reset input through,
+       low in functional mode
+   * - scan_in
+     - in
+     - 16
+     - chain clock
+     - shift mode, input delay 400 ps, chain inputs (connected at stitching)
+   * - scan_out
+     - out
+     - 16
+     - chain clock
+     - shift mode, output delay 400 ps, chain outputs (tied low before stitching)
+
+The clock of each scan chain is listed in *ROTANEV-CSE specification*, section
+Scan and test.
+
+Lanes
+=====
+
+Bit order
+---------
+
+Each read lane carries five devices. For lane L, device i of the lane (device
+5L + i), DQ q and b from 0 to 3:
+
+* ``rx_dataL[16*i + 4*b + q]`` carries beat b of the half on the rising edge and
+  beat 4 + b on the falling edge that follows.
+
+One rx_clk cycle therefore carries one half-burst of eight beats for five
+devices. Half A (beats 0 to 7 of the burst) takes one rx_clk cycle and half B
+(beats 8 to 15) the next. The transmit lanes use the same order on tx_dataL
+and tx_clkL. The capture registers (CAPTURE0, CAPTURE1) hold a lane word of 160
+bits, with the rising-edge pins at bits [79:0] and the falling-edge pins at bits
+[159:80].
+
+Forwarding
+----------
+
+Every lane word is forwarded, burst or idle, and the lanes never stop. Beats 0
+to 3 of a half leave on a rising edge of tx_clk and beats 4 to 7 on the falling
+edge that follows. The data is the received data XOR the injection mask, which
+is zero except for reads that match an enabled fault descriptor while
+CTRL.inject_en is set. Read lane to transmit lane takes at most 9 core_clk
+cycles, pin to pin, over a full cycle of drift either way, provided that
+training leaves both trims at 2 or less. It is derived in *ROTANEV-CSE
+specification*, section Latency budget.
+
+PHY obligations
+---------------
+
+The block relies on the following, which the PHY must guarantee.
+
+1. Every burst is aligned to a lane word. Half A fills exactly one rx_clk cycle,
+   beats 0 to 3 on its rising edge and beats 4 to 7 on its falling edge, and
+   half B fills the next rx_clk cycle, on both lanes.
+2. For every read, half A arrives on the lanes a constant time after its command
+   record is presented on cmd_data, the same for every read whatever the CK
+   phase at which the DDR5 command was issued. The same holds for writes, with
+   a constant that may differ from that of reads. The PHY absorbs the CK phase
+   of the command and the read and write latencies of the module, so that this
+   time stays the same for every command of one kind between resets.
+3. Each rx_clk runs continuously at the core_clk frequency, including while the
+   block is in reset, and drifts against core_clk by at most one core_clk cycle
+   either way after a lane is started.
+4. The two lanes carry the halves of one burst at most two lane words apart as
+   seen after capture, so that training can align them with trims of 2 or
+   less.
+
+Command record
+==============
+
+A command record is taken at every rising edge of core_clk at which cmd_valid is
+high. Only reads and writes start bursts. Every other opcode is ignored, and
+cmd_data is ignored while cmd_valid is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Field
+     - Bits
+     - Use
+   * - opcode
+     - [3:0]
+     - 4'h1 read, 4'h2 write, others ignored
+   * - rank
+     - [6:4]
+     - part of the region code
+   * - bank group
+     - [9:7]
+     - part of the region code
+   * - bank
+     - [11:10]
+     - part of the region code
+   * - row
+     - [29:12]
+     - descriptor match, window hit, row[0] is line address bit 7
+   * - column
+     - [40:30]
+     - column[10:4] is line address bits 6 to 0, column[3:0] is ignored
+   * - tag
+     - [55:41]
+     - host tag, copied into the outcome records
+
+The region code is {rank, bank group, bank}, that is {cmd_data[6:4],
+cmd_data[9:7], cmd_data[11:10]}, with rank in bits [7:5] and bank in bits
+[1:0]. The same 8-bit code appears in WIN_BASE, MT_REGION, DESC_STAGE0 bits
+[25:18] and the outcome records. The line address of a burst is {row[0], column[10:4]}.
+
+RD_LATENCY is the number of core_clk cycles from the edge at which a read
+command is taken to the cycle in which its half A leaves the lane FIFOs, and
+WR_LATENCY is the same for writes. Both include the PHY's command-to-data time
+and the lane residence, and both are set by training. The block keeps no
+open-row state.
+
+Outcome records
+===============
+
+A record is offered with rec_valid high and is taken at a rising edge of
+core_clk at which rec_valid and rec_ready are both high. While rec_valid is high
+and the record has not been taken, rec_data is stable. Records are offered in
+the order of their bursts' slots, and a new record can be offered in the cycle
+after one is taken.
+
+.. list-table:: Read record (type 2'b01)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - type, 2'b01
+   * - [61:47]
+     - tag of the read command
+   * - [46:39]
+     - region code
+   * - [38:23]
+     - class of codewords 7 to 0, two bits each, codeword k at [24+2k:23+2k].
+       Codewords 0 to 3 are beat pairs of half A and 4 to 7 of half B.
+       0 clean, 1 corrected, 2 uncorrectable, 3 miscorrected
+   * - [22:15]
+     - module error of codewords 7 to 0, codeword k at bit 15 + k
+   * - [14:5]
+     - marks in force for the burst, device d at bit 5 + d
+   * - [4:0]
+     - lowest index of a descriptor that matched the read, 5'h1F if none
+
+A read record is built for a read burst when CTRL.rec_read_en is set and the
+read matched any descriptor, or any codeword is not clean, or any codeword
+carries a module error. A match counts whether or not CTRL.inject_en is set.
+
+.. list-table:: Write record (type 2'b10)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - type, 2'b10
+   * - [61:47]
+     - tag of the write command
+   * - [46:39]
+     - region code
+   * - [38]
+     - 0
+   * - [37:36]
+     - write class, 0 scrub, 1 sparing, 2 poison, 3 mismatch
+   * - [35:28]
+     - line address
+   * - [27:20]
+     - devices 0 to 7 whose data differ from the line, device d at bit 20 + d
+   * - [19:0]
+     - 0
+
+A write record is built for every checked write when CTRL.rec_write_en is set.
+The classes and the conditions under which a write is checked are defined in
+*ROTANEV-CSE specification*, section Write checker.
+
+Register port
+=============
+
+cfg_addr is a word address. A transfer starts at a rising edge of cfg_clk at
+which cfg_req is high, the bridge is idle, and neither the bridge nor the core
+is in reset. cfg_write, cfg_addr and cfg_wdata are sampled at that edge and must
+be held stable while cfg_req is high. When the transfer is done, cfg_ack is high
+for exactly one cfg_clk cycle, and cfg_rdata holds the read data in that cycle
+(zero for a write). A write has taken effect in the core before its cfg_ack.
+
+The host lowers cfg_req in the cycle after it sees cfg_ack. The bridge does not
+sample cfg_req again until at least two cfg_clk cycles after cfg_ack, so the
+next transfer can be presented at once and waits until the bridge is idle.
+While the core is out of reset, a transfer completes within 16 cfg_clk cycles.
+Transfers are carried out one at a time and in order.
+
+Registers
+=========
+
+Unmapped addresses read as zero and ignore writes, and are acknowledged like any
+other. Reserved bits read as zero. All reset values are those after core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 15 9 65
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value) and side effects
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x4353_4501
+   * - 0x001
+     - CONFIG
+     - RO
+     - [4:0] FAULT_DESCRIPTORS (16 unless set otherwise at synthesis)
+   * - 0x002
+     - CTRL
+     - RW
+     - [0] inject_en, [1] check_en, [2] rec_read_en, [3] rec_write_en (all 0)
+   * - 0x003
+     - LANE_CTRL
+     - RW
+     - [0] restart0, [1] restart1, [5:4] trim0, [7:6] trim1 (all 0). A restart bit holds
+       its lane in reset while it is 1. A trim adds whole cycles of residence to its lane
+   * - 0x004
+     - LANE_STATUS
+     - RO, W1C
+     - [0] overflow0, [1] underflow0, [2] overflow1, [3] underflow1 (0), sticky, cleared by
+       writing 1, an event in the clearing cycle stays set. [8] running0, [9] running1 (0),
+       read only, set while the lane's read pointer runs
+   * - 0x005
+     - RD_LATENCY
+     - RW
+     - [5:0] read latency in core_clk cycles (16). Values below 4 act as 4 and read back as
+       written
+   * - 0x006
+     - WR_LATENCY
+     - RW
+     - [5:0] write latency in core_clk cycles (16), as RD_LATENCY
+   * - 0x007
+     - THRESHOLD
+     - RW
+     - [4:0] correction count at which a device is marked (8). 0 never marks
+   * - 0x008
+     - WIN_BASE
+     - RW
+     - [16:0] window row[17:1], [24:17] window region code (0). Every write clears every
+       line valid bit and cancels the window hit of every burst queued or in flight, even if
+       the value is unchanged
+   * - 0x009
+     - POISON
+     - RW
+     - [31:0] poison beat word (0)
+   * - 0x00A
+     - SPARE
+     - RW
+     - [3:0] device being spared (0)
+   * - 0x00B
+     - TRAIN
+     - RW
+     - [0] arm (0). Cleared by the block when the capture is taken. A write in the cycle of
+       the capture wins
+   * - 0x00C
+     - EVENTS
+     - RO, clear
+     - [15:0] collisions, [31:16] queue overflows (0), both saturating at 0xFFFF. Any write
+       clears both, and an event in the clearing cycle counts one
+   * - 0x010 to 0x014
+     - CAPTURE0
+     - RO
+     - word k holds bits [32k+31:32k] of lane 0's capture register (0)
+   * - 0x018 to 0x01C
+     - CAPTURE1
+     - RO
+     - as CAPTURE0, lane 1
+   * - 0x020
+     - LOG_DROPS
+     - RO, clear
+     - [15:0] records dropped because the log was full (0), saturating at 0xFFFF. Any write
+       clears it, and a drop in the clearing cycle counts one
+   * - 0x021
+     - LOG_LEVEL
+     - RO
+     - [6:0] records held, 0 to 64, including the one offered on rec_data (0)
+   * - 0x030
+     - MT_REGION
+     - RW
+     - [7:0] region code of the mark table entry for MT_CMD (0)
+   * - 0x031
+     - MT_COUNTS0
+     - RW
+     - [29:0] counts of devices 0 to 5, device d at [5d+4:5d] (0)
+   * - 0x032
+     - MT_COUNTS1
+     - RW
+     - [19:0] counts of devices 6 to 9, device d at [5(d-6)+4:5(d-6)] (0)
+   * - 0x033
+     - MT_MARKS
+     - RW
+     - [9:0] marks, device d at bit d (0). A write keeps only the two lowest-numbered bits
+       that are set
+   * - 0x034
+     - MT_CMD
+     - WO
+     - [0] read: load MT_COUNTS0, MT_COUNTS1 and MT_MARKS from entry MT_REGION.
+       [1] write: write the entry from them. With both bits set the write is done first.
+       cfg_ack follows when the operation is complete
+   * - 0x038
+     - SH_ADDR
+     - RW
+     - [7:0] line, [10:8] shadow macro (0)
+   * - 0x039
+     - SH_CMD
+     - WO
+     - [0] read: load SH_DATA_LO and SH_DATA_HI from word SH_ADDR of the macro. cfg_ack
+       follows when the data is loaded
+   * - 0x03A
+     - SH_DATA_LO
+     - RO
+     - [31:0] bits [31:0] of the macro word (0)
+   * - 0x03B
+     - SH_DATA_HI
+     - RO
+     - [31:0] bits [63:32] of the macro word (0)
+   * - 0x03C
+     - SH_VALID
+     - RO
+     - [0] valid bit of line SH_ADDR[7:0]
+   * - 0x040
+     - DESC_STAGE0
+     - RW
+     - [17:0] row, [19:18] bank, [22:20] bank group, [25:23] rank, [30] row_any,
+       [31] enable (0)
+   * - 0x041
+     - DESC_STAGE1
+     - RW
+     - [15:0] beat_mask (bit k is beat k of the burst), [19:16] dq_mask, [23:20] device,
+       0 to 9, values 10 to 15 corrupt nothing (0)
+   * - 0x042
+     - DESC_COMMIT
+     - WO
+     - [4:0] index. Copies both staging words into descriptor index at once. cfg_ack
+       follows the copy. An index of FAULT_DESCRIPTORS or more is ignored
+   * - 0x100 + 2n
+     - DESC_n word 0
+     - RO
+     - descriptor n in the layout of DESC_STAGE0 (0), zero for n ≥ FAULT_DESCRIPTORS
+   * - 0x101 + 2n
+     - DESC_n word 1
+     - RO
+     - descriptor n in the layout of DESC_STAGE1 (0), zero for n ≥ FAULT_DESCRIPTORS
+
+The shadow macro words are laid out as in *ROTANEV-CSE specification*, section
+Write checker. A read of MT_CMD, SH_CMD or DESC_COMMIT returns zero.
+
+Order rules
+===========
+
+These rules give the outcome wherever two requests can meet on one address or
+resource. A rule stated at the ports refers to the edge at which a command is
+taken and to the cfg_ack of a register write. A command taken after that
+cfg_ack always sees the write. For a command taken before it, the rule says
+whether the outcome is fixed or free.
+
+Bursts that meet on the lanes
+-----------------------------
+
+A burst occupies the two core_clk cycles of its halves. Each command is
+scheduled when it is taken, against the bursts already scheduled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - New command
+     - Outcome
+   * - read overlapping a scheduled read, or falling before it
+     - the new read is dropped
+   * - write overlapping a scheduled write, or falling before it
+     - the new write is dropped
+   * - write overlapping a scheduled read
+     - the new write is dropped
+   * - read overlapping one or two scheduled writes
+     - the read is kept and the writes are dropped
+   * - any command whose queue holds 32 contexts
+     - the command is dropped
+
+A dropped burst is still forwarded on the lanes, unchanged, but is not injected,
+decoded, counted, captured, checked or logged. EVENTS.collisions increases by one
+for every command that is dropped for overlap or that displaces writes, and
+EVENTS.queue overflows by one for every command dropped for a full queue. A
+command can fall before an earlier one of the same kind only after RD_LATENCY or
+WR_LATENCY has been lowered.
+
+Configuration writes and bursts in flight
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Write
+     - Outcome for bursts taken before the cfg_ack
+   * - RD_LATENCY, WR_LATENCY
+     - Scheduled bursts keep their slots. A command taken at or after the core edge that
+       writes the register uses the new value, which may make it meet a scheduled burst
+       under the rules above
+   * - DESC_COMMIT
+     - A read whose half A has already started finishes with the old contents. A read taken
+       but not yet started is not corrupted by that descriptor at all and reports no match
+       with it. A read taken after the commit is matched against the new contents. Writes
+       to the staging registers alone change nothing
+   * - WIN_BASE
+     - Every burst taken before the write loses its window hit, so no read captures into the
+       window and no write is checked. Every line becomes invalid. Commands taken after the
+       write compare with the new base
+   * - THRESHOLD
+     - A burst's update uses the value in force during its half B's decision, so a burst in
+       flight uses the old or the new value
+   * - CTRL
+     - inject_en is sampled for each half, so a burst in flight may be corrupted in one half
+       only. check_en is sampled for each write half, and a write that sees it set in one
+       half only gives no result. rec_read_en and rec_write_en apply when the record is built
+   * - POISON, SPARE
+     - apply when the write's class is decided, free for writes in flight
+   * - TRAIN
+     - the first read whose half A reaches the slot after arm is set is captured. A read in
+       flight may be the one captured
+   * - LANE_CTRL trims
+     - take effect at once, so the lane repeats or skips lane words at that point. Trims are
+       changed only during training
+
+Register access and bursts on one entry
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Access
+     - Outcome
+   * - MT_CMD write against reads to the same region
+     - The written entry takes its place in the sequence of updates of that region at one
+       cycle. A burst decides both halves under the marks before or after the write, never
+       a mix. A burst that decides under the old marks but updates after the write adds its
+       corrections to the written counts and may set marks. Which bursts in flight fall on
+       which side is free
+   * - MT_CMD read against reads to the same region
+     - returns the entry with the updates of some prefix of the bursts in flight, free
+   * - SH_CMD read against a read capturing into the same line
+     - returns the macro word before or after the capture, never a mix, free. SH_VALID
+       likewise
+   * - read record and write record completing together
+     - cannot occur, because a read record completes five cycles after its first slot and a
+       write record six, and bursts are two slots long. Were it to occur, the read record
+       enters the log first
+   * - record built while the log holds 64 records
+     - the record is dropped and LOG_DROPS increases. The data path never waits
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - Everything in the core domain and both lanes is reset. rec_valid falls at once and a
+       record not yet taken is lost. Commands are ignored. tx_data and tx_clk are driven low
+       within one core_clk cycle and stay low. Registers take their reset values, queues,
+       pipelines and the log are emptied, every mark table entry reads as zero and every
+       shadow line is invalid. The bridge starts no transfer. A transfer that is open and not
+       yet acknowledged is carried out again after the core leaves reset and then
+       acknowledged, so a write in it is applied to the reset registers
+   * - cfg_rst_n
+     - Only the cfg side of the bridge is reset. A transfer open at that moment is abandoned
+       without cfg_ack, and if it had already reached the core it may have taken effect.
+       Core registers keep their values and traffic continues
+   * - LANE_CTRL restartL
+     - The lane's capture side and its FIFO are held in reset while the bit is 1, and
+       runningL is low. The lane's C0 word is zero, so its five devices are forwarded as
+       zeros (with any injected bits) and decoded as zeros. The other lane and the core
+       continue. After the bit is cleared the lane starts afresh and must be retrained,
+       because its framing may have moved by a lane word
+
+Each reset must be held low for at least two cycles of its clock, with every
+clock running. core_rst_n leaves reset at the second rising edge of core_clk after
+it rises, and the first command taken is the one presented at the third rising
+edge. Both running bits are set within 20 core_clk cycles after that, and the
+lanes must then be trained (see *ROTANEV-CSE specification*, section Lane
+framing and training). A register transfer presented in the first cycle after
+either reset ends waits until both sides are out of reset and is then carried
+out.
