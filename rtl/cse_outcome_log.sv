@@ -55,6 +55,7 @@ module cse_outcome_log #(
   logic        next_hold_valid;
   logic [63:0] next_hold_record;
   logic        extra_drop;
+  logic        extra_dropped;
   logic        full;
   logic        store;
   logic [6:0]  write_pointer;
@@ -143,9 +144,11 @@ module cse_outcome_log #(
       entry_record <= '0;
       hold_valid <= 1'b0;
       hold_record <= '0;
+      extra_dropped <= 1'b0;
     end else begin
       entry_valid <= next_entry_valid;
       hold_valid <= next_hold_valid;
+      extra_dropped <= extra_drop;
       if (next_entry_valid) begin
         entry_record <= next_entry_record;
       end
@@ -207,7 +210,7 @@ module cse_outcome_log #(
   assign rec_valid = rec_valid_reg && rst_n;
 
   // drops
-  assign drop_increment = 2'(entry_valid && full) + 2'(extra_drop);
+  assign drop_increment = 2'(entry_valid && full) + 2'(extra_dropped);
   assign drop_sum = {1'b0, drop_count} + 17'(drop_increment);
 
   always_ff @(posedge clk) begin
