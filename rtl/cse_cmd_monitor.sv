@@ -171,15 +171,16 @@ module cse_cmd_monitor #(
     end
   end
 
-  // queue pointers, heads one-hot for the and-or head select
-  logic       pop_read;
-  logic       pop_write;
+  // queue pointers
+  // Heads are one-hot so that the head select is a flat and-or.
+  logic             pop_read;
+  logic             pop_write;
   logic [DEPTH-1:0] read_head;
   logic [4:0]       read_tail;
   logic [5:0]       read_count;
   logic [DEPTH-1:0] write_head;
   logic [4:0]       write_tail;
-  logic [5:0] write_count;
+  logic [5:0]       write_count;
 
   assign pop_read   = read_start[1];
   assign pop_write  = write_start[1];
@@ -205,8 +206,11 @@ module cse_cmd_monitor #(
   end
 
   // queue entries
-  // Region, line and tag are written once per entry behind a clock gate. Match and hit bits
-  // stay on the free clock because commits and window writes clear them in place.
+  // The entry at the tail is free, so every read or write is written there before the
+  // conflict check settles. Only the tail pointer waits for the check, which keeps the check
+  // off the path into the entry enables.
+  // Region, line and tag sit behind a clock gate per entry. Match and hit bits stay on the
+  // free clock because commits and window writes clear them in place.
   logic [CONTEXT-1:0]     read_context [DEPTH];
   logic [DESCRIPTORS-1:0] read_match [DEPTH];
   logic [DEPTH-1:0]       read_hit;
@@ -224,8 +228,8 @@ module cse_cmd_monitor #(
     logic                   read_hit_bit;
     logic                   write_hit_bit;
 
-    assign read_load  = push_read & (read_tail == 5'(i));
-    assign write_load = push_write & (write_tail == 5'(i));
+    assign read_load  = cmd_read & ~read_full & (read_tail == 5'(i));
+    assign write_load = cmd_write & ~write_full & (write_tail == 5'(i));
 
     cse_clock_gate read_gate (
       .clk         (clk),

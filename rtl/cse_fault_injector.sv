@@ -99,14 +99,11 @@ module cse_fault_injector #(
       .gclk        (gclk)
     );
 
+    // Reset clears a descriptor through the staging words, which reset clears, while the gate
+    // is held open. Core reset lasts at least two edges, so no reset mux is needed here.
     always_ff @(posedge gclk) begin
-      if (!rst_n) begin
-        fields0 <= '0;
-        fields1 <= '0;
-      end else begin
-        fields0 <= stage0;
-        fields1 <= stage1;
-      end
+      fields0 <= stage0;
+      fields1 <= stage1;
     end
 
     assign word0[n] = fields0;

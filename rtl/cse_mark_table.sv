@@ -26,6 +26,7 @@ module cse_mark_table (
   logic [9:0]  mt_marks;
   logic        write_pending;
   logic        read_pending;
+  logic        cmd_write;
   logic [59:0] soft_entry;
 
   assign soft_entry = {mt_marks, mt_counts};
@@ -138,6 +139,7 @@ module cse_mark_table (
   logic        e2_burst;
   logic [7:0]  e2_region;
   logic [59:0] e2_entry;
+  logic [9:0]  e2_marks;
 
   // stage l: half b decisions in p2 registers, update of the burst
   logic            l_valid;
@@ -160,7 +162,7 @@ module cse_mark_table (
   logic [9:0]      loop_marks;
   logic [9:0][4:0] loop_count;
 
-  assign loop_now = l_valid & p2_valid & p2_half;
+  assign loop_now = l_valid;
 
   for (genvar d = 0; d < 10; d++) begin : g_loop
     logic [3:0] hits;
@@ -221,7 +223,7 @@ module cse_mark_table (
     if (e1_burst && !loop_hit_e1) begin
       early_marks = soft_hit_e1 ? mt_marks : e1_merged[59:50];
     end else if (e2_burst) begin
-      early_marks = e2_entry[59:50];
+      early_marks = e2_marks;
     end else begin
       early_marks = '0;
     end
@@ -229,21 +231,28 @@ module cse_mark_table (
 
   assign p2_marks = ({10{e1_burst & loop_hit_e1}} & loop_marks) | early_marks;
 
+  // a software write due in the next cycle lands in the base of the update, not in the marks in force
+  logic write_pending_next;
+  logic soft_next_e1;
+
+  assign write_pending_next = (cmd_write & bus_wdata[1]) | (write_pending & ~soft_write_now);
+  assign soft_next_e1 = write_pending_next & ~e2_burst & (mt_region == e1_region);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e2_burst <= 1'b0;
       e2_region <= '0;
       e2_entry <= '0;
+      e2_marks <= '0;
     end else begin
       e2_burst <= e1_burst;
       e2_region <= e1_region;
-      e2_entry <= e1_next;
+      e2_entry <= soft_next_e1 ? soft_entry : e1_next;
+      e2_marks <= e1_next[59:50];
     end
   end
 
   // precompute for the loop: half a counts added, compares for every half b count
-  logic            soft_hit_e2;
-  logic [59:0]     base_entry;
   logic            threshold_set;
   logic [9:0][4:0] base_count;
   logic [9:0]      base_marks;
@@ -251,10 +260,8 @@ module cse_mark_table (
   logic [9:0][4:0] ready;
   logic            first_valid;
 
-  assign soft_hit_e2 = soft_write_now & (mt_region == e2_region);
-  assign base_entry = soft_hit_e2 ? soft_entry : e2_entry;
-  assign base_count = base_entry[49:0];
-  assign base_marks = base_entry[59:50];
+  assign base_count = e2_entry[49:0];
+  assign base_marks = e2_entry[59:50];
   assign threshold_set = |threshold;
   assign first_valid = p2_valid & ~p2_half;
 
@@ -320,7 +327,6 @@ module cse_mark_table (
   end
 
   // register access
-  logic       cmd_write;
   logic       plain_access;
   logic [9:0] written_marks;
   logic [9:0] first_mark;
@@ -369,7 +375,7 @@ module cse_mark_table (
       write_pending <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      write_pending <= (cmd_write & bus_wdata[1]) | (write_pending & ~soft_write_now);
+      write_pending <= write_pending_next;
       read_pending <= (cmd_write & bus_wdata[0]) | (read_pending & ~soft_read_issue);
     end
   end
