@@ -1,0 +1,38 @@
+CHECKS_DIR := build/checks
+
+.PHONY: checks scan-shift reset-xcheck cell-report checks-bad scan-shift-bad reset-xcheck-bad cell-report-bad
+
+checks: scan-shift reset-xcheck cell-report
+
+scan-shift: $(FLOW_DIR)/3_place.odb
+	OUT=$(CHECKS_DIR)/scan_shift scripts/scan_shift.sh $<
+
+reset-xcheck:
+	OUT=$(CHECKS_DIR)/reset_xcheck scripts/reset_xcheck.sh
+
+cell-report: $(FLOW_DIR)/3_place.odb
+	DATABASE=$< openroad -threads 1 -no_splash -exit scripts/cell_report.tcl
+
+# Each check must reject its bad input, and for the expected reason.
+checks-bad: scan-shift-bad reset-xcheck-bad cell-report-bad
+
+scan-shift-bad: scan-shift
+	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_cut.v si
+	OUT=$(CHECKS_DIR)/scan_cut scripts/scan_shift.sh $(CHECKS_DIR)/scan_cut.v > $(CHECKS_DIR)/scan_cut.log; test $$? -eq 2
+	grep -m 1 "does not reach scan_out" $(CHECKS_DIR)/scan_cut.log
+	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_no_enable.v se
+	OUT=$(CHECKS_DIR)/scan_no_enable scripts/scan_shift.sh $(CHECKS_DIR)/scan_no_enable.v > $(CHECKS_DIR)/scan_no_enable.log; test $$? -eq 1
+	grep -m 1 "^scan_shift: FAIL 1 chains" $(CHECKS_DIR)/scan_no_enable.log
+
+reset-xcheck-bad:
+	@mkdir -p $(CHECKS_DIR)
+	OUT=$(CHECKS_DIR)/reset_lost_reset scripts/reset_xcheck.sh tests/cases/reset_xcheck_lost_reset.patch > $(CHECKS_DIR)/reset_lost_reset.log; test $$? -eq 1
+	grep -m 1 "FAIL rec_valid unknown" $(CHECKS_DIR)/reset_lost_reset.log
+	OUT=$(CHECKS_DIR)/reset_entry_valid scripts/reset_xcheck.sh tests/cases/reset_xcheck_entry_valid.patch > $(CHECKS_DIR)/reset_entry_valid.log; test $$? -eq 1
+	grep -m 1 "FAIL read of 0x031" $(CHECKS_DIR)/reset_entry_valid.log
+
+cell-report-bad: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	DATABASE=$< OUTPUT=$(CHECKS_DIR)/slvt_heavy.odb openroad -threads 1 -no_splash -exit tests/cases/cell_report_slvt.tcl
+	DATABASE=$(CHECKS_DIR)/slvt_heavy.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl > $(CHECKS_DIR)/slvt_heavy.log; test $$? -eq 1
+	grep -m 1 "cells FAIL: SLVT share" $(CHECKS_DIR)/slvt_heavy.log
