@@ -341,7 +341,7 @@ other. Reserved bits read as zero. All reset values are those after core reset.
    * - 0x001
      - CONFIG
      - RO
-     - [4:0] FAULT_DESCRIPTORS (16 unless set otherwise at synthesis)
+     - [4:0] FAULT_DESCRIPTORS (10 as built)
    * - 0x002
      - CTRL
      - RW

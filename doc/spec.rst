@@ -69,7 +69,9 @@ estimates.
      - clock gate, synchronisers, memories
 
 The number of fault descriptors is the top parameter ``FAULT_DESCRIPTORS``
-(8 to 24, 16 planned), which synthesis may change without changing throughput.
+(8 to 24), which changes no throughput or latency. It is set to 10, the value
+whose first synthesis comes nearest the planned 50,000 cells (53,741 cells at
+16 descriptors, 50,024 at 10).
 
 Clocks and resets
 =================

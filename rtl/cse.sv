@@ -1,5 +1,5 @@
 module cse #(
-  parameter int FAULT_DESCRIPTORS = 16
+  parameter int FAULT_DESCRIPTORS = 10
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
