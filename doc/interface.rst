@@ -142,6 +142,12 @@ against their clock pins.
 The clock of each scan chain is listed in *ROTANEV-CSE specification*, section
 Scan and test.
 
+In scan shift every clock runs at 100 MHz. The lane pins (rx_data, tx_data) are
+then driven and strobed like the scan pins, with 400 ps of input or output delay
+from the mean arrival of their lane's clock, and their pin windows apply in
+functional mode only. The command, record and register ports keep their
+functional budgets in shift mode.
+
 Lanes
 =====
 

@@ -395,15 +395,16 @@ A write half that hits the window reads its four macros at the line address in
 cycle c + 2 and compares the write's raw data (devices 0 to 7) in P3, the same
 pipeline offset at which reads capture. A write that follows a read of the same
 line therefore compares against that read's data even when the two are
-adjacent. Each write half is looked up only if CTRL.check_en is set and the
-line is valid in its cycle c + 2, and a burst gives a result only when both
-halves were looked up. Writes outside the window or to invalid lines give no
-result.
+adjacent. Both halves of a write are looked up when CTRL.check_en is set, and
+the burst gives a result only if its line is valid in cycle c + 2 of its half
+B. Writes outside the window or to invalid lines give no result.
 
 The valid bit of a read is set or cleared at the end of its half B's P3 cycle,
 which is the cycle in which a write starting two cycles after the read looks up
-its half A. Such a back-to-back write sees the valid bit as it stood before the
-read, while its data are compared with what the read stored.
+its half A. Such a back-to-back write therefore sees the valid bit that the
+read leaves, and its data are compared with what the read stored. A read with
+an uncorrectable reference decode leaves the line invalid, and the write that
+follows it gives no result.
 
 The write classes are decided over the whole burst. A 32-bit beat word is the
 data of devices 0 to 7 on one beat, with device d, DQ q at bit 4d + q. The first
@@ -643,10 +644,17 @@ clock by 30 ps, which does not fit. The transmit lanes therefore launch data fro
 flops (a rising and a falling flop joined by XOR), and the forwarded clock comes
 from the same structure toggling. A third flop on the rising edge prepares the
 falling value, so that the half-cycle path into the falling flop is a bare
-wire. All flops of a lane hang on one last common clock buffer. Only the path from that buffer through flop, XOR and port buffer
-is derated, about 150 ps on each side, which spreads the two by about 15 ps and
-leaves about 6 ps of the 21. This arrangement is tried on one lane at placement
-first, because the tx_clk latency must be traced through the flops.
+wire. All flops of a lane hang on one last common clock buffer. Only the path
+from that buffer through flop, XOR and port buffer is derated, about 150 ps on
+each side, which spreads the two by about 15 ps and leaves about 6 ps of the 21.
+
+Placement showed less room than that estimate. The XOR's rising and falling
+arcs differ by 12 to 20 ps, which the window must also absorb, so each pin's
+launch cells are placed by script in the row of the pin, every pin gets the same
+cells (x4 flops, XOR2x2 and a BUFx6f port buffer), and the clock pin's smaller
+port buffer puts the clock about 7 ps after the data. With ideal clocks the sum
+of setup and hold slack on each edge is then close to zero, so the window after
+the clock tree is the tightest timing of the block.
 
 Interface timing
 ================
