@@ -1,0 +1,2333 @@
+interface cse_pins;
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        rx_clk0 = 0;
+  logic [79:0] rx_data0 = '0;
+  logic        rx_clk1 = 0;
+  logic [79:0] rx_data1 = '0;
+  logic        tx_clk0;
+  logic [79:0] tx_data0;
+  logic        tx_clk1;
+  logic [79:0] tx_data1;
+  logic        cmd_valid = 0;
+  logic [55:0] cmd_data = '0;
+  logic        rec_valid;
+  logic [63:0] rec_data;
+  logic        rec_ready = 0;
+  logic        cfg_clk = 0;
+  logic        cfg_rst_n = 0;
+  logic        cfg_req = 0;
+  logic        cfg_write = 0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic        cfg_ack;
+endinterface
+
+import cse_model_pkg::*;
+
+  class burst_item;
+    int id;
+    command_t cmd;
+    bit read;
+    bit safe;
+    bit probe;
+    int command_edge;
+    int word;
+    half_t raw[2];
+    int alternatives;
+    context_t ctx[3];
+    half_t masks[3][2];
+    bit [2:0] seen;
+    bit masked;
+    bit issued;
+    bit processed;
+    bit dropped;
+    int category;
+
+    function new();
+      id = 0;
+      read = 0;
+      safe = 0;
+      probe = 0;
+      command_edge = -1;
+      word = -1;
+      raw[0] = '0;
+      raw[1] = '0;
+      alternatives = 1;
+      seen = 3'b001;
+      masked = 0;
+      issued = 0;
+      processed = 0;
+      dropped = 0;
+      category = 0;
+      for (int a = 0; a < 3; a++) begin
+        ctx[a] = '0;
+        masks[a][0] = '0;
+        masks[a][1] = '0;
+      end
+    endfunction
+  endclass
+
+  class entry_candidate;
+    mark_entry_t entry;
+    bit applied;
+    burst_result_t predictions[$];
+  endclass
+// the bench runs as class methods, which Verilator keeps as separate coroutines
+class cse_bench;
+
+  localparam int RING = 1024;
+  localparam int LANE_IGNORE = 0;
+  localparam int LANE_SEARCH = 1;
+  localparam int LANE_LOCKED = 2;
+  localparam int LANE_ZERO = 3;
+  localparam real LATENCY_LIMIT = 9.0;
+  localparam int ERROR_LIMIT = 12;
+  localparam bit [7:0] TRAIN_REGION = 8'hFF;
+  localparam bit [7:0] SAFE_REGION = 8'hFE;
+
+  virtual cse_pins pins;
+
+  function new(virtual cse_pins bench_pins);
+    pins = bench_pins;
+  endfunction
+
+  task automatic tick();
+    @(posedge pins.core_clk);
+    #(period / 20);
+  endtask
+
+  // core and cfg edge bookkeeping, called from the module
+  function automatic void core_edge();
+    cycle = cycle + 1;
+    core_edge_time[cycle % RING] = $realtime;
+    if (!pins.core_rst_n) core_reset_edges = core_reset_edges + 1;
+    else core_reset_edges = 0;
+  endfunction
+
+  function automatic void cfg_edge();
+    if (!pins.cfg_rst_n) cfg_reset_edges = cfg_reset_edges + 1;
+    else cfg_reset_edges = 0;
+    if (!pins.core_rst_n) core_reset_cfg_edges = core_reset_cfg_edges + 1;
+    else core_reset_cfg_edges = 0;
+  endfunction
+
+  function automatic void cfg_falling_edge();
+    if (port_checks) begin
+      if (pins.cfg_ack && ack_last) fail("cfg_ack high for more than one cfg_clk cycle");
+      if (pins.cfg_ack && !pins.cfg_req) fail("cfg_ack without a request");
+      if (pins.cfg_ack && cfg_reset_edges > 0) fail("cfg_ack while cfg_rst_n holds the bridge in reset");
+      if (pins.cfg_ack && core_reset_cfg_edges > 2) fail("cfg_ack while core_rst_n holds the core in reset");
+    end
+    ack_last = pins.cfg_ack;
+  endfunction
+
+  task automatic core_loop();
+    forever begin
+      @(posedge pins.core_clk);
+      #(drive_delay);
+      drive_command();
+      drive_ready();
+      if (both_locked()) begin
+        slot_stage();
+        model_stage();
+      end
+      #(quarter - drive_delay);
+      check_outputs_in_reset();
+      if (port_checks && pins.core_rst_n && cycle >= tx_clock_from && !(pins.tx_clk0 && pins.tx_clk1))
+        fail("tx_clk low a quarter cycle after the core_clk rising edge");
+      #(period/2);
+      check_outputs_in_reset();
+      if (port_checks && pins.core_rst_n && cycle >= tx_clock_from && (pins.tx_clk0 || pins.tx_clk1))
+        fail("tx_clk high a quarter cycle after the core_clk falling edge");
+      sample_records();
+      if (cycle % 2048 == 0) prune();
+    end
+  endtask
+
+  // sample each beat group a quarter cycle after its tx_clk edge
+  task automatic tx_monitor(int lane);
+    bit [79:0] rise;
+    int launch;
+    forever begin
+      if (lane == 0) @(posedge pins.tx_clk0);
+      else @(posedge pins.tx_clk1);
+      #(quarter);
+      rise = lane == 0 ? pins.tx_data0 : pins.tx_data1;
+      launch = cycle;
+      if (lane == 0) @(negedge pins.tx_clk0);
+      else @(negedge pins.tx_clk1);
+      #(quarter);
+      check_word(lane, {lane == 0 ? pins.tx_data0 : pins.tx_data1, rise}, launch);
+    end
+  endtask
+
+  task automatic run(string name);
+    test_name = name;
+    model = new(16);
+    fork
+      core_loop();
+      tx_monitor(0);
+      tx_monitor(1);
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "drift": run_drift();
+      "inject": run_inject();
+      "marks": run_marks();
+      "window": run_window();
+      "log": run_log();
+      "resets": run_resets();
+      "phases": run_phases();
+      "descriptors": run_descriptors();
+      "module_errors": run_module_errors();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finished = 1;
+    $display("run %s: %0d cycles, %0d bursts, %0d halves and %0d words checked on the transmit lanes, %0d records",
+             test_name, cycle, burst_count, halves_checked, words_checked, records_received);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // run state
+  string test_name = "workload";
+  realtime period = 1.0;
+  realtime quarter = 0.25;
+  realtime drive_delay = 0.1;
+  realtime cfg_period = 5.0;
+  realtime cfg_drive = 1.0;
+  int errors = 0;
+  int cycle = 0;
+  realtime core_edge_time[RING];
+  bit finished = 0;
+
+  cse_model model;
+  int descriptors_built = 16;
+
+  // failures
+
+  string step_name = "start";
+
+  function automatic void begin_step(string name);
+    step_name = name;
+    $display("step %0t ps cycle %0d: %s", $time, cycle, name);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t ps cycle %0d [%s]: %s", $time, cycle, step_name, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // clocks
+
+  realtime rx_period[2] = '{1.0, 1.0};
+  realtime rx_first_rise[2] = '{1.3, 1.36};
+  realtime rx_phase_request[2] = '{-1.0, -1.0};
+  realtime rx_rise_time[2][RING];
+  int rx_fetched[2] = '{0, 0};
+
+  // phy: lane streams
+
+  half_t phy_half[int];
+
+  function automatic lane_word_t phy_word(int lane, int index);
+    if (phy_half.exists(index)) return lane_of_half(phy_half[index], lane);
+    return idle_word(lane, index);
+  endfunction
+
+  // bursts
+
+
+  burst_item word_burst[int];
+  burst_item mask_queue[$];
+  burst_item process_queue[$];
+  burst_item user_requests[$];
+  burst_item planned_command[int];
+  bit word_busy[int];
+  command_t raw_commands[$];
+  int burst_count = 0;
+  int last_user_word = -100;
+  int user_gap = 2;
+
+  // lane framing
+  int read_delay = 7;
+  int write_delay = 4;
+  int frame = 0;
+  int rd_latency = 16;
+  int wr_latency = 16;
+  int trims[2] = '{0, 0};
+  int lane_mode[2] = '{LANE_IGNORE, LANE_IGNORE};
+  int lane_offset[2] = '{0, 0};
+  bit lane_offset_known[2] = '{0, 0};
+  int framing_changes[2] = '{0, 0};
+  bit in_reset = 1;
+
+  // latency
+  real latency_min[2] = '{1.0e9, 1.0e9};
+  real latency_max[2] = '{0.0, 0.0};
+  real latency_last[2] = '{0.0, 0.0};
+
+  // throughput
+  int count_from = 0;
+  int count_to = 0;
+  int halves_counted = 0;
+  int words_checked = 0;
+  int halves_checked = 0;
+
+  function automatic void insert_sorted(ref burst_item queue[$], input burst_item item);
+    int position = queue.size();
+    while (position > 0 && queue[position-1].word > item.word) position--;
+    queue.insert(position, item);
+  endfunction
+
+  function automatic bit both_locked();
+    return lane_mode[0] == LANE_LOCKED && lane_mode[1] == LANE_LOCKED;
+  endfunction
+
+  // descriptor commit in flight
+  bit commit_open = 0;
+  int commit_index = 0;
+  int commit_start = 0;
+  int commit_end = 1 << 30;
+  descriptor_t commit_old;
+  descriptor_t commit_new;
+  burst_item commit_bursts[$];
+
+  function automatic half_t mask_with(context_t ctx, int half, int index, descriptor_t value);
+    half_t mask = 0;
+    if (!model.inject_en || !ctx.read) return 0;
+    for (int n = 0; n < model.descriptor_count; n++) begin
+      if (ctx.match[n]) mask |= descriptor_mask((n == index) ? value : model.descriptors[n], half);
+    end
+    return mask;
+  endfunction
+
+  function automatic context_t context_with(command_t cmd, int index, descriptor_t value);
+    context_t ctx = model.command(cmd);
+    if (ctx.read && index < model.descriptor_count) ctx.match[index] = descriptor_match(value, cmd);
+    return ctx;
+  endfunction
+
+  // safe data carries the word index in each lane and decodes clean under any framing
+  function automatic half_t safe_half(int index, bit [63:0] filler);
+    return half_of_lanes(marked_word(0, index, KIND_LOCAL, filler), marked_word(1, index, KIND_LOCAL, ~filler));
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic half_data_t random_data();
+    half_data_t data;
+    for (int i = 0; i < 8; i++) data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic void accept_command(burst_item item, int command_at);
+    item.command_edge = command_at;
+    item.word = command_at + (item.read ? read_delay : write_delay);
+    item.issued = 1;
+    item.id = burst_count++;
+    if (item.safe) begin
+      item.raw[0] = safe_half(item.word, random64());
+      item.raw[1] = safe_half(item.word + 1, random64());
+    end
+    if (item.word <= rx_fetched[0] || item.word <= rx_fetched[1])
+      fail($sformatf("bench: lane word %0d is already on the pins", item.word));
+    phy_half[item.word] = item.raw[0];
+    phy_half[item.word + 1] = item.raw[1];
+    word_burst[item.word] = item;
+    word_burst[item.word + 1] = item;
+    word_busy[item.word] = 1;
+    word_busy[item.word + 1] = 1;
+    if (item.probe) return;
+
+    item.ctx[0] = model.command(item.cmd);
+    if (commit_open && item.read) begin
+      item.alternatives = 3;
+      item.ctx[1] = item.ctx[0];
+      item.ctx[1].match[commit_index] = 0;
+      item.ctx[2] = context_with(item.cmd, commit_index, commit_new);
+      item.ctx[0] = context_with(item.cmd, commit_index, commit_old);
+      item.seen = 3'b111;
+      commit_bursts.push_back(item);
+    end
+
+    if (item.safe) begin
+      burst_result_t result;
+      half_t zero[2];
+      zero[0] = 0;
+      zero[1] = 0;
+      if (item.ctx[0].match != 0 || item.ctx[0].hit)
+        fail($sformatf("bench: safe burst to region %h matches a descriptor or the window", item.ctx[0].region));
+      item.masked = 1;
+      if (item.read) begin
+        result = model.read_burst(item.ctx[0], item.raw, zero, item.word + frame);
+        if (result.record_valid) fail("bench: safe burst would give a record");
+      end
+      item.processed = 1;
+      return;
+    end
+
+    if (!both_locked()) fail("bench: data burst issued while the lanes are not trained");
+    insert_sorted(mask_queue, item);
+    insert_sorted(process_queue, item);
+  endfunction
+
+  // records expected from the model
+  typedef struct {
+    int kind;
+    record_t record;
+    int burst;
+    int slot;
+  } expected_record_t;
+
+  expected_record_t expected_records[$];
+  int records_received = 0;
+  int records_dropped = 0;
+  bit drops_allowed = 0;
+  bit drop_gap_open = 0;
+  int drop_gaps = 0;
+
+  // mark table candidates while a software entry write lands at an unknown cycle
+
+  entry_candidate candidates[$];
+  bit candidates_open = 0;
+  bit [7:0] candidate_region = 0;
+  mark_entry_t candidate_write;
+  int candidate_deadline = 0;
+  int candidate_bursts = 0;
+
+  function automatic bit same_candidate(entry_candidate a, entry_candidate b);
+    if (a.entry != b.entry || a.applied != b.applied || a.predictions.size() != b.predictions.size()) return 0;
+    foreach (a.predictions[i]) begin
+      if (a.predictions[i].record_valid != b.predictions[i].record_valid || a.predictions[i].record != b.predictions[i].record)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic entry_candidate branch(entry_candidate from, mark_entry_t entry, bit applied, burst_result_t result);
+    entry_candidate next = new;
+    next.entry = entry;
+    next.applied = applied;
+    next.predictions = from.predictions;
+    next.predictions.push_back(result);
+    return next;
+  endfunction
+
+  function automatic void candidate_read(burst_item item, half_t masks[2]);
+    entry_candidate grown[$];
+    line_t reference;
+    bit bad;
+    burst_result_t unwritten;
+    burst_result_t written_result;
+    bit present = 0;
+    bit absent = 0;
+    if (item.ctx[item.category].hit) fail("bench: window hit in the region of an open mark table write");
+    foreach (candidates[i]) begin
+      entry_candidate cand = candidates[i];
+      unwritten = model.decide_read(item.ctx[item.category], item.raw, masks, cand.entry.marks, reference, bad);
+      if (cand.applied) begin
+        grown.push_back(branch(cand, add_corrections(cand.entry, unwritten.corrections, model.threshold), 1, unwritten));
+      end else begin
+        mark_entry_t written = candidate_write;
+        written.marks = two_lowest(written.marks);
+        written_result = model.decide_read(item.ctx[item.category], item.raw, masks, written.marks, reference, bad);
+        grown.push_back(branch(cand, add_corrections(written, written_result.corrections, model.threshold), 1, written_result));
+        grown.push_back(branch(cand, add_corrections(written, unwritten.corrections, model.threshold), 1, unwritten));
+        grown.push_back(branch(cand, add_corrections(cand.entry, unwritten.corrections, model.threshold), 0, unwritten));
+      end
+    end
+    candidates.delete();
+    foreach (grown[i]) begin
+      bit duplicate = 0;
+      foreach (candidates[j]) if (same_candidate(grown[i], candidates[j])) duplicate = 1;
+      if (!duplicate) candidates.push_back(grown[i]);
+      if (grown[i].predictions[candidate_bursts].record_valid) present = 1;
+      else absent = 1;
+    end
+    if (present && absent) fail("bench: record presence differs between mark table candidates");
+    if (present) begin
+      expected_record_t expected;
+      expected.kind = 1;
+      expected.record = 0;
+      expected.burst = candidate_bursts;
+      expected.slot = item.word;
+      expected_records.push_back(expected);
+    end
+    candidate_bursts++;
+  endfunction
+
+  function automatic void candidate_land();
+    foreach (candidates[i]) begin
+      if (!candidates[i].applied) begin
+        candidates[i].entry = candidate_write;
+        candidates[i].entry.marks = two_lowest(candidate_write.marks);
+        candidates[i].applied = 1;
+      end
+    end
+  endfunction
+
+  // model stages, run after each core edge
+
+  function automatic void slot_stage();
+    while (mask_queue.size() > 0 && mask_queue[0].word + frame - 1 <= cycle) begin
+      burst_item item = mask_queue.pop_front();
+      int slot = item.word + frame - 1;
+      if (item.read && commit_open && item.alternatives == 1 && slot >= commit_start &&
+          item.ctx[0].match[commit_index]) begin
+        item.alternatives = 2;
+        item.ctx[1] = item.ctx[0];
+        item.ctx[1].match[commit_index] = 0;
+        item.seen = 3'b011;
+        commit_bursts.push_back(item);
+      end
+      for (int a = 0; a < item.alternatives; a++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (item.alternatives == 1) item.masks[a][half] = model.mask(item.ctx[a], half);
+          else item.masks[a][half] = mask_with(item.ctx[a], half, commit_index, (a == 2) ? commit_new : commit_old);
+        end
+      end
+      item.masked = 1;
+    end
+  endfunction
+
+  function automatic void process_burst(burst_item item);
+    burst_result_t result;
+    half_t masks[2];
+    int choice = -1;
+    for (int a = 0; a < item.alternatives; a++) begin
+      if (item.seen[a] && choice < 0) choice = a;
+    end
+    if (choice < 0) choice = 0;
+    item.category = choice;
+    masks[0] = item.masks[choice][0];
+    masks[1] = item.masks[choice][1];
+    if (item.read && candidates_open && item.ctx[choice].region == candidate_region) begin
+      candidate_read(item, masks);
+    end else begin
+      if (item.read) result = model.read_burst(item.ctx[choice], item.raw, masks, item.word + frame);
+      else result = model.write_burst(item.ctx[choice], item.raw, item.word + frame);
+      if (result.record_valid) begin
+        expected_record_t expected;
+        expected.kind = 0;
+        expected.record = result.record;
+        expected.burst = item.id;
+        expected.slot = item.word;
+        expected_records.push_back(expected);
+      end
+    end
+    item.processed = 1;
+  endfunction
+
+  function automatic void model_stage();
+    while (process_queue.size() > 0 && process_queue[0].word + frame + 3 <= cycle) begin
+      burst_item item = process_queue.pop_front();
+      if (!item.dropped) process_burst(item);
+    end
+    if (candidates_open && cycle >= candidate_deadline) candidate_land();
+  endfunction
+
+  // transmit lane monitor
+
+  logic tx_late0 = 0;
+  logic tx_late1 = 0;
+  bit [79:0] tx_rise0 = 0;
+  bit [79:0] tx_rise1 = 0;
+  int tx_launch0 = 0;
+
+  function automatic void note_latency(int lane, int index, int launch);
+    real cycles = (core_edge_time[launch % RING] - rx_rise_time[lane][index % RING]) / period;
+    latency_last[lane] = cycles;
+    if (lane_mode[lane] != LANE_LOCKED) return;
+    if (cycles < latency_min[lane]) latency_min[lane] = cycles;
+    if (cycles > latency_max[lane]) latency_max[lane] = cycles;
+    if (cycles > LATENCY_LIMIT)
+      fail($sformatf("lane %0d word %0d: read lane to transmit lane latency %.3f cycles, limit %.1f", lane, index, cycles, LATENCY_LIMIT));
+
+    // (d) pin to pin is two cycles plus the residence and the trim, and drift keeps the trim-0 residence in its band
+    begin
+      real residence = cycles - 2.0 - trims[lane];
+      if (residence < residence_min[lane]) residence_min[lane] = residence;
+      if (residence > residence_max[lane]) residence_max[lane] = residence;
+      if (residence < 1.5 || residence > 4.5)
+        fail($sformatf("lane %0d word %0d: read pointer residence %.3f cycles (trim %0d), outside 1.5 to 4.5", lane, index,
+                       residence, trims[lane]));
+    end
+  endfunction
+
+  real residence_min[2] = '{1.0e9, 1.0e9};
+  real residence_max[2] = '{0.0, 0.0};
+
+  // with trim 0 and no drift the read pointer starts with a residence of 2.5 to 3.5 cycles
+  function automatic void check_start_residence();
+    for (int lane = 0; lane < 2; lane++) begin
+      real residence = latency_last[lane] - 2.0 - trims[lane];
+      if (residence < 2.5 || residence > 3.5)
+        fail($sformatf("lane %0d: start residence %.3f cycles (latency %.3f, trim %0d), outside 2.5 to 3.5", lane, residence,
+                       latency_last[lane], trims[lane]));
+    end
+  endfunction
+
+  function automatic string word_origin(int lane, lane_word_t word);
+    if (is_marked(word[31:0], lane)) return $sformatf("lane word %0d (kind %h)", index_of_word(word[31:0]), word[31:24]);
+    foreach (word_burst[k]) begin
+      if (k > rx_fetched[lane] - 64 && lane_of_half(phy_half[k], lane) == word) return $sformatf("lane word %0d (burst data)", k);
+    end
+    return "no word sent on this lane";
+  endfunction
+
+  function automatic void check_word(int lane, lane_word_t word, int launch);
+    int index;
+    if (lane_mode[lane] == LANE_IGNORE) return;
+    if (lane_mode[lane] == LANE_ZERO) begin
+      if (word != 0) fail($sformatf("tx lane %0d launch edge %0d: %h while the lane is held in restart, expected zeros", lane, launch, word));
+      return;
+    end
+    if (lane_mode[lane] == LANE_SEARCH) begin
+      index = -1;
+      if (is_marked(word[31:0], lane)) begin
+        int found = index_of_word(word[31:0]);
+        if (found > 0 && found <= rx_fetched[lane] && word == phy_word(lane, found)) index = found;
+      end
+      if (index < 0 && lane_offset_known[lane] && word == phy_word(lane, launch - lane_offset[lane]))
+        index = launch - lane_offset[lane];
+      if (index < 0) begin
+        fail($sformatf("tx lane %0d launch edge %0d: word %h matches no word sent on the read lane (word %0d sent as %h)", lane, launch, word, index_of_word(word[31:0]), phy_word(lane, index_of_word(word[31:0]))));
+        return;
+      end
+      if (!lane_offset_known[lane] || lane_offset[lane] != launch - index) framing_changes[lane]++;
+      lane_offset[lane] = launch - index;
+      lane_offset_known[lane] = 1;
+      note_latency(lane, index, launch);
+      return;
+    end
+
+    index = launch - frame - 1;
+    words_checked++;
+    if (word_burst.exists(index)) begin
+      burst_item item = word_burst[index];
+      int half = index - item.word;
+      bit [2:0] matched = 0;
+      lane_word_t expected;
+      if (!item.masked) fail($sformatf("bench: lane word %0d reached the monitor before its slot", index));
+      for (int a = 0; a < item.alternatives; a++) begin
+        expected = lane_of_half(item.raw[half] ^ item.masks[a][half], lane);
+        if (word == expected) matched[a] = 1;
+      end
+      if ((matched & item.seen) == 0) begin
+        expected = lane_of_half(item.raw[half] ^ item.masks[0][half], lane);
+        fail($sformatf("tx lane %0d launch edge %0d, %s burst %0d half %s (lane word %0d): expected %h got %h, diff %h, got carries %s",
+                       lane, launch, item.read ? "read" : "write", item.id, half ? "B" : "A", index, expected, word,
+                       expected ^ word, word_origin(lane, word)));
+      end else begin
+        item.seen &= matched;
+      end
+      halves_checked++;
+      if (lane == 0 && launch >= count_from && launch < count_to) halves_counted++;
+    end else begin
+      lane_word_t expected = idle_word(lane, index);
+      if (word != expected)
+        fail($sformatf("tx lane %0d launch edge %0d, idle lane word %0d: expected %h got %h, got carries %s",
+                       lane, launch, index, expected, word, word_origin(lane, word)));
+    end
+    note_latency(lane, index, launch);
+  endfunction
+
+  // record monitor
+
+  int ready_percent = 100;
+  bit ready_forced_low = 0;
+  bit hold_pending = 0;
+  record_t held_record = 0;
+
+  function automatic string expected_text(expected_record_t expected);
+    if (expected.kind == 0) return record_text(expected.record);
+    if (candidates.size() > 0) return $sformatf("one of %0d mark table candidates, first %s", candidates.size(),
+                                                 record_text(candidates[0].predictions[expected.burst].record));
+    return "a mark table candidate";
+  endfunction
+
+  function automatic bit matches_expected(expected_record_t expected, record_t actual);
+    if (expected.kind == 0) return expected.record == actual;
+    foreach (candidates[i]) begin
+      if (candidates[i].predictions[expected.burst].record_valid && candidates[i].predictions[expected.burst].record == actual)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void resolve_expected(expected_record_t expected, record_t actual);
+    entry_candidate kept[$];
+    if (expected.kind == 0) return;
+    foreach (candidates[i]) begin
+      if (candidates[i].predictions[expected.burst].record == actual) kept.push_back(candidates[i]);
+    end
+    candidates = kept;
+  endfunction
+
+  record_t received_log[$];
+
+  function automatic void consume_record(record_t actual);
+    records_received++;
+    received_log.push_back(actual);
+    if (received_log.size() > 256) void'(received_log.pop_front());
+    if (expected_records.size() == 0) begin
+      fail($sformatf("unexpected record %h (%s)", actual, record_text(actual)));
+      return;
+    end
+    if (matches_expected(expected_records[0], actual)) begin
+      resolve_expected(expected_records[0], actual);
+      void'(expected_records.pop_front());
+      drop_gap_open = 0;
+      return;
+    end
+    if (drops_allowed) begin
+      int skip = 0;
+      while (skip < expected_records.size() && !matches_expected(expected_records[skip], actual)) skip++;
+      if (skip < expected_records.size()) begin
+        if (!drop_gap_open) drop_gaps++;
+        drop_gap_open = 1;
+        records_dropped += skip;
+        repeat (skip) void'(expected_records.pop_front());
+        resolve_expected(expected_records[0], actual);
+        void'(expected_records.pop_front());
+        return;
+      end
+    end
+    // a record that matches a later one means the ones before it are missing, otherwise it is extra
+    begin
+      int later = 1;
+      while (later < expected_records.size() && later < 8 && !matches_expected(expected_records[later], actual)) later++;
+      if (later < expected_records.size() && later < 8) begin
+        for (int k = 0; k < later; k++)
+          fail($sformatf("record missing: expected %s (lane word %0d) before %s", expected_text(expected_records[0]),
+                         expected_records[0].slot, record_text(actual)));
+        repeat (later) void'(expected_records.pop_front());
+        resolve_expected(expected_records[0], actual);
+        void'(expected_records.pop_front());
+        return;
+      end
+    end
+    fail($sformatf("record %h (%s) not expected here: next expected %s (lane word %0d)", actual, record_text(actual),
+                   expected_text(expected_records[0]), expected_records[0].slot));
+  endfunction
+
+  // command driver
+
+  int traffic_load = 0;
+  int traffic_read_percent = 50;
+  bit traffic_safe = 0;
+  bit [7:0] traffic_regions[$];
+  bit [17:0] traffic_rows[$];
+  int window_percent = 0;
+  bit [6:0] window_columns[$];
+  int single_error_percent = 0;
+  int double_error_percent = 0;
+  int filler_percent = 30;
+  line_t planned_line[int];
+
+  function automatic half_t add_symbol_errors(half_t hb, int count);
+    int codeword = $urandom_range(3, 0);
+    bit [9:0] used = 0;
+    for (int e = 0; e < count; e++) begin
+      int device;
+      do device = $urandom_range(9, 0); while (used[device]);
+      used[device] = 1;
+      hb[80*codeword + 8*device +: 8] ^= 8'($urandom_range(255, 1));
+    end
+    return hb;
+  endfunction
+
+  function automatic half_t half_of_line(line_t line, int half);
+    return encode_half(line[256*half +: 256]);
+  endfunction
+
+  function automatic line_t poison_line(bit [31:0] value);
+    bit [31:0] beats[16];
+    foreach (beats[b]) beats[b] = value;
+    return line_of_beats(beats);
+  endfunction
+
+  function automatic line_t change_device(line_t line, int device);
+    int half = $urandom_range(1, 0);
+    int codeword = $urandom_range(3, 0);
+    line[256*half + 64*codeword + 8*device +: 8] ^= 8'($urandom_range(255, 1));
+    return line;
+  endfunction
+
+  function automatic burst_item traffic_burst(bit read);
+    burst_item item = new;
+    bit [7:0] region;
+    bit [17:0] row;
+    bit [10:0] column = 11'($urandom);
+    bit window = (window_percent > 0) && ($urandom_range(99, 0) < window_percent) && window_columns.size() > 0;
+    line_t line;
+    item.read = read;
+    item.safe = traffic_safe;
+    if (traffic_safe) begin
+      region = SAFE_REGION;
+      row = 18'($urandom);
+    end else if (window) begin
+      region = model.win_region;
+      row = {model.win_row, 1'($urandom)};
+      column[10:4] = window_columns[$urandom_range(window_columns.size() - 1, 0)];
+    end else begin
+      region = traffic_regions.size() > 0 ? traffic_regions[$urandom_range(traffic_regions.size() - 1, 0)] : 8'($urandom);
+      row = traffic_rows.size() > 0 ? traffic_rows[$urandom_range(traffic_rows.size() - 1, 0)] : 18'($urandom);
+    end
+    item.cmd = make_command(read ? OP_READ : OP_WRITE, region, row, column, 15'($urandom));
+    if (traffic_safe) return item;
+
+    if (read) begin
+      line = {random_data(), random_data()};
+      if (window) planned_line[line_of(item.cmd)] = line;
+      item.raw[0] = half_of_line(line, 0);
+      item.raw[1] = half_of_line(line, 1);
+      for (int half = 0; half < 2; half++) begin
+        int pick = $urandom_range(99, 0);
+        if (pick < double_error_percent) item.raw[half] = add_symbol_errors(item.raw[half], 2);
+        else if (pick < double_error_percent + single_error_percent) item.raw[half] = add_symbol_errors(item.raw[half], 1);
+      end
+    end else begin
+      int intent = $urandom_range(4, 0);
+      if (window && planned_line.exists(line_of(item.cmd))) line = planned_line[line_of(item.cmd)];
+      else line = {random_data(), random_data()};
+      case (intent)
+        1: line = change_device(line, model.spare);
+        2: line = poison_line(model.poison);
+        3: line = change_device(change_device(line, 1), 6);
+        4: line = {random_data(), random_data()};
+        default: ;
+      endcase
+      item.raw[0] = half_of_line(line, 0);
+      item.raw[1] = half_of_line(line, 1);
+    end
+    return item;
+  endfunction
+
+  function automatic bit words_free(int word);
+    return !word_busy.exists(word) && !word_busy.exists(word + 1);
+  endfunction
+
+  // plan the pair of lane words that a read issued at this edge would use
+  function automatic void plan_traffic(int command_at);
+    int word = command_at + read_delay;
+    int write_edge = word - write_delay;
+    bit read;
+    bit can_read = !planned_command.exists(command_at);
+    bit can_write = write_edge > command_at && !planned_command.exists(write_edge);
+    if (traffic_load == 0 || user_requests.size() > 0) return;
+    if (!words_free(word) || (!can_read && !can_write)) return;
+    if ($urandom_range(99, 0) >= traffic_load) return;
+    read = $urandom_range(99, 0) < traffic_read_percent;
+    if (read && !can_read) read = 0;
+    if (!read && !can_write) read = 1;
+    if (read) begin
+      planned_command[command_at] = traffic_burst(1);
+    end else begin
+      planned_command[write_edge] = traffic_burst(0);
+      word_busy[word] = 1;
+      word_busy[word + 1] = 1;
+    end
+  endfunction
+
+  function automatic command_t filler_command();
+    bit [55:0] bits = {$urandom, $urandom};
+    command_t cmd = bits;
+    if (cmd.opcode == OP_READ || cmd.opcode == OP_WRITE) cmd.opcode = 4'h0;
+    return cmd;
+  endfunction
+
+  task automatic drive_command();
+    int command_at = cycle + 1;
+    burst_item item = null;
+    if (raw_commands.size() > 0) begin
+      command_t cmd = raw_commands.pop_front();
+      if (planned_command.exists(command_at)) begin
+        burst_item planned = planned_command[command_at];
+        int word = command_at + (planned.read ? read_delay : write_delay);
+        planned_command.delete(command_at);
+        word_busy.delete(word);
+        word_busy.delete(word + 1);
+      end
+      pins.cmd_valid = 1;
+      pins.cmd_data = cmd;
+      return;
+    end
+    if (in_reset) begin
+      pins.cmd_valid = 0;
+      pins.cmd_data = {$urandom, $urandom};
+      return;
+    end
+    plan_traffic(command_at);
+    if (planned_command.exists(command_at)) begin
+      item = planned_command[command_at];
+      planned_command.delete(command_at);
+      if (!item.read) begin
+        word_busy.delete(command_at + write_delay);
+        word_busy.delete(command_at + write_delay + 1);
+      end
+    end else if (user_requests.size() > 0) begin
+      int word = command_at + (user_requests[0].read ? read_delay : write_delay);
+      if (words_free(word) && word >= last_user_word + user_gap) begin
+        item = user_requests.pop_front();
+        last_user_word = word;
+      end
+    end
+    if (item != null) begin
+      accept_command(item, command_at);
+      pins.cmd_valid = 1;
+      pins.cmd_data = item.cmd;
+    end else if ($urandom_range(99, 0) < filler_percent) begin
+      pins.cmd_valid = 1;
+      pins.cmd_data = filler_command();
+    end else begin
+      pins.cmd_valid = 0;
+      pins.cmd_data = {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic drive_ready();
+    if (ready_forced_low) pins.rec_ready = 0;
+    else pins.rec_ready = ($urandom_range(99, 0) < ready_percent);
+  endtask
+
+  // checks at the ports
+
+  bit port_checks = 0;
+  int core_reset_edges = 0;
+  int cfg_reset_edges = 0;
+  int core_reset_cfg_edges = 0;
+  bit ack_last = 0;
+
+
+  task automatic check_outputs_in_reset();
+    if (port_checks && core_reset_edges >= 2) begin
+      assert (!pins.rec_valid) else $error("rec_valid high during core reset");
+      assert (!pins.tx_clk0 && !pins.tx_clk1) else $error("tx_clk toggles during core reset");
+      assert (pins.tx_data0 == 0 && pins.tx_data1 == 0) else $error("tx_data not zero during core reset");
+    end
+  endtask
+
+  int tx_clock_from = 1 << 30;
+
+  task automatic sample_records();
+    if (!port_checks) return;
+    if (!pins.core_rst_n || core_reset_edges > 0) begin
+      hold_pending = 0;
+      return;
+    end
+    if (hold_pending) begin
+      assert (pins.rec_valid && pins.rec_data == held_record)
+        else $error("rec_data %h changed to %h (rec_valid %b) while rec_valid was high and rec_ready low", held_record, pins.rec_data, pins.rec_valid);
+    end
+    if (pins.rec_valid && pins.rec_ready) consume_record(pins.rec_data);
+    hold_pending = pins.rec_valid && !pins.rec_ready;
+    held_record = pins.rec_data;
+  endtask
+
+
+  function automatic void prune();
+    int oldest = (rx_fetched[0] < rx_fetched[1] ? rx_fetched[0] : rx_fetched[1]) - 512;
+    int keys[$];
+    foreach (phy_half[k]) if (k < oldest) keys.push_back(k);
+    foreach (keys[i]) begin
+      phy_half.delete(keys[i]);
+      if (word_burst.exists(keys[i])) word_burst.delete(keys[i]);
+      if (word_busy.exists(keys[i])) word_busy.delete(keys[i]);
+    end
+  endfunction
+
+  // register port
+
+  bit cfg_busy = 0;
+  int cfg_timeout = 400;
+
+  task automatic cfg_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata);
+    int waited = 0;
+    while (cfg_busy) @(posedge pins.cfg_clk);
+    cfg_busy = 1;
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_req = 1;
+    pins.cfg_write = write;
+    pins.cfg_addr = addr;
+    pins.cfg_wdata = wdata;
+    do begin
+      @(negedge pins.cfg_clk);
+      waited++;
+      if (waited > cfg_timeout) begin
+        fail($sformatf("register %s of %h: no cfg_ack after %0d cfg_clk cycles", write ? "write" : "read", addr, waited));
+        break;
+      end
+    end while (!pins.cfg_ack);
+    rdata = pins.cfg_rdata;
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_req = 0;
+    pins.cfg_write = 1'($urandom);
+    pins.cfg_addr = 12'($urandom);
+    pins.cfg_wdata = $urandom;
+    cfg_busy = 0;
+  endtask
+
+  bit [31:0] mt_counts0 = 0;
+  bit [31:0] mt_counts1 = 0;
+  bit [31:0] mt_marks = 0;
+  bit [7:0] mt_region = 0;
+
+  function automatic mark_entry_t staged_entry();
+    mark_entry_t entry;
+    entry.counts = {mt_counts1[19:0], mt_counts0[29:0]};
+    entry.marks = mt_marks[9:0];
+    return entry;
+  endfunction
+
+  function automatic void note_write(bit [11:0] addr, bit [31:0] data);
+    model.write_register(addr, data);
+    case (addr)
+      REG_RD_LATENCY: rd_latency = (data[5:0] < 4) ? 4 : int'(data[5:0]);
+      REG_WR_LATENCY: wr_latency = (data[5:0] < 4) ? 4 : int'(data[5:0]);
+      REG_LANE_CTRL: begin
+        trims[0] = data[5:4];
+        trims[1] = data[7:6];
+      end
+      REG_MT_REGION: mt_region = data[7:0];
+      REG_MT_COUNTS0: mt_counts0 = data;
+      REG_MT_COUNTS1: mt_counts1 = data;
+      REG_MT_MARKS: mt_marks = data;
+      REG_MT_CMD: begin
+        if (data[1] && !(candidates_open && mt_region == candidate_region)) model.write_entry(mt_region, staged_entry());
+      end
+      REG_WIN_BASE: begin
+        foreach (process_queue[i]) process_queue[i].ctx[0].hit = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    cfg_transfer(1, addr, data, rdata);
+    note_write(addr, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    cfg_transfer(0, addr, 0, data);
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h (%s): expected %h got %h (mask %h)", addr, what, expected & mask, data & mask, mask));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge pins.core_clk);
+  endtask
+
+  // traffic control
+
+  task automatic traffic_off();
+    traffic_load = 0;
+    while (!(planned_command.size() == 0)) tick();
+  endtask
+
+  task automatic drain();
+    traffic_off();
+    while (!(user_requests.size() == 0)) tick();
+    wait_cycles(rd_latency + wr_latency + 12);
+    begin
+      int saved = ready_percent;
+      bit low = ready_forced_low;
+      int waited = 0;
+      ready_forced_low = 0;
+      ready_percent = 100;
+      while ((expected_records.size() > 0 || pins.rec_valid) && waited < 400) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      wait_cycles(4);
+      ready_percent = saved;
+      ready_forced_low = low;
+    end
+    if (expected_records.size() > 0)
+      fail($sformatf("%0d expected records never arrived, first %s (lane word %0d)", expected_records.size(),
+                     expected_text(expected_records[0]), expected_records[0].slot));
+    expected_records.delete();
+  endtask
+
+  // write classes stated by a step, checked against the records themselves
+  burst_item class_items[$];
+  int class_expected[$];
+
+  function automatic void expect_write_class(burst_item item, int write_class);
+    class_items.push_back(item);
+    class_expected.push_back(write_class);
+  endfunction
+
+  function automatic void expect_no_record(burst_item item);
+    class_items.push_back(item);
+    class_expected.push_back(-1);
+  endfunction
+
+  function automatic void check_write_classes();
+    foreach (class_items[i]) begin
+      int found = -1;
+      foreach (received_log[k])
+        if (received_log[k][63:62] == 2'b10 && received_log[k][61:47] == class_items[i].cmd.tag) found = received_log[k][37:36];
+      if (found != class_expected[i])
+        fail($sformatf("write tag %h to line %h: %s, %s", class_items[i].cmd.tag, line_of(class_items[i].cmd),
+                       class_expected[i] < 0 ? "expected no write record" : $sformatf("expected class %0d", class_expected[i]),
+                       found < 0 ? "got no record" : $sformatf("got class %0d", found)));
+    end
+    class_items.delete();
+    class_expected.delete();
+  endfunction
+
+  task automatic issue(burst_item item);
+    user_requests.push_back(item);
+    while (!(item.issued)) tick();
+  endtask
+
+  function automatic burst_item read_item(bit [7:0] region, bit [17:0] row, bit [10:0] column, line_t line);
+    burst_item item = new;
+    item.read = 1;
+    item.cmd = make_command(OP_READ, region, row, column, 15'($urandom));
+    item.raw[0] = half_of_line(line, 0);
+    item.raw[1] = half_of_line(line, 1);
+    return item;
+  endfunction
+
+  function automatic burst_item write_item(bit [7:0] region, bit [17:0] row, bit [10:0] column, line_t line);
+    burst_item item = read_item(region, row, column, line);
+    item.read = 0;
+    item.cmd.opcode = OP_WRITE;
+    return item;
+  endfunction
+
+  function automatic burst_item safe_item(bit read, bit [7:0] region);
+    burst_item item = new;
+    item.read = read;
+    item.safe = 1;
+    item.cmd = make_command(read ? OP_READ : OP_WRITE, region, 18'($urandom), 11'($urandom), 15'($urandom));
+    return item;
+  endfunction
+
+  // reset and training
+
+  task automatic clear_bench_state();
+    mask_queue.delete();
+    process_queue.delete();
+    user_requests.delete();
+    planned_command.delete();
+    word_busy.delete();
+    word_burst.delete();
+    expected_records.delete();
+    commit_open = 0;
+    commit_bursts.delete();
+    candidates_open = 0;
+    candidates.delete();
+    traffic_load = 0;
+    hold_pending = 0;
+  endtask
+
+  task automatic core_reset(int low_cycles, realtime release_offset);
+    @(posedge pins.core_clk);
+    #(0.3 * period);
+    pins.core_rst_n = 0;
+    in_reset = 1;
+    lane_mode[0] = LANE_IGNORE;
+    lane_mode[1] = LANE_IGNORE;
+    lane_offset_known[0] = 0;
+    lane_offset_known[1] = 0;
+    tx_clock_from = 1 << 30;
+    clear_bench_state();
+    model.reset();
+    rd_latency = 16;
+    wr_latency = 16;
+    trims[0] = 0;
+    trims[1] = 0;
+    wait_cycles(low_cycles);
+    #(release_offset);
+    pins.core_rst_n = 1;
+    in_reset = 0;
+    tx_clock_from = cycle + 4;
+  endtask
+
+  task automatic lanes_search();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_mode[lane] = LANE_SEARCH;
+      lane_offset_known[lane] = 0;
+    end
+  endtask
+
+  task automatic wait_running(bit [1:0] lanes);
+    bit [31:0] status = 0;
+    int tries = 0;
+    do begin
+      reg_read(REG_LANE_STATUS, status);
+      tries++;
+    end while ((status[9:8] & lanes) != lanes && tries < 40);
+    if ((status[9:8] & lanes) != lanes) fail($sformatf("lanes %b not running, LANE_STATUS %h", lanes, status));
+  endtask
+
+  task automatic training_capture(output int command_at, output burst_item item);
+    bit [31:0] train;
+    reg_write(REG_TRAIN, 1);
+    item = safe_item(1, TRAIN_REGION);
+    issue(item);
+    command_at = item.command_edge;
+    while (!(cycle >= command_at + rd_latency + 4)) tick();
+    for (int tries = 0; tries < 4; tries++) begin
+      reg_read(REG_TRAIN, train);
+      if (!train[0]) break;
+    end
+    if (train[0]) fail("TRAIN.arm still set after the training read");
+  endtask
+
+  task automatic train();
+    int command_at;
+    burst_item item;
+    bit [31:0] low[2];
+    int found[2];
+    int delay[2];
+    int base;
+    bit [31:0] word;
+    lane_word_t sent;
+
+    wait_running(2'b11);
+    wait_cycles(8);
+    lanes_search();
+    reg_write(REG_LANE_STATUS, 32'hF);
+    reg_write(REG_LANE_CTRL, 0);
+
+    // first pass finds each lane's word in the scheduled cycle
+    training_capture(command_at, item);
+    reg_read(REG_CAPTURE0, low[0]);
+    reg_read(REG_CAPTURE1, low[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!is_marked(low[lane], lane)) begin
+        fail($sformatf("training: capture of lane %0d holds %h, no lane word", lane, low[lane]));
+        return;
+      end
+      found[lane] = index_of_word(low[lane]);
+      sent = phy_word(lane, found[lane]);
+      if (sent[31:0] != low[lane])
+        fail($sformatf("training: capture of lane %0d holds %h, not lane word %0d", lane, low[lane], found[lane]));
+      delay[lane] = command_at + rd_latency - found[lane];
+      if (lane_offset_known[lane] && lane_offset[lane] != delay[lane] + 1)
+        fail($sformatf("training: lane %0d word held in C0 at cycle %0d leaves at edge %0d, expected edge %0d",
+                       lane, command_at + rd_latency, found[lane] + lane_offset[lane], command_at + rd_latency + 1));
+    end
+    base = (delay[0] > delay[1]) ? delay[0] : delay[1];
+    for (int lane = 0; lane < 2; lane++) begin
+      trims[lane] = base - delay[lane];
+      if (trims[lane] > 2) fail($sformatf("training: lane %0d needs trim %0d", lane, trims[lane]));
+    end
+    if (read_delay + base > 63 || write_delay + base < 4) fail($sformatf("training: lane delay %0d out of range", base));
+    reg_write(REG_LANE_CTRL, (trims[1] << 6) | (trims[0] << 4));
+    reg_write(REG_RD_LATENCY, read_delay + base);
+    reg_write(REG_WR_LATENCY, write_delay + base);
+
+    // second pass checks both lanes hold half A in the scheduled cycle
+    training_capture(command_at, item);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_word_t expected = lane_of_half(item.raw[0], lane);
+      for (int k = 0; k < 5; k++) begin
+        reg_read((lane == 0 ? REG_CAPTURE0 : REG_CAPTURE1) + 12'(k), word);
+        if (word != expected[32*k +: 32])
+          fail($sformatf("training: lane %0d capture word %0d expected %h got %h", lane, k, expected[32*k +: 32], word));
+      end
+    end
+    frame = base;
+    wait_cycles(6);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_offset_known[lane] && lane_offset[lane] != frame + 1)
+        fail($sformatf("training: lane %0d forwards with offset %0d after trims, expected %0d", lane, lane_offset[lane], frame + 1));
+      lane_mode[lane] = LANE_LOCKED;
+    end
+    check_start_residence();
+    $display("trained at %0t ps: RD_LATENCY %0d WR_LATENCY %0d trims %0d %0d", $time, rd_latency, wr_latency, trims[0], trims[1]);
+  endtask
+
+  task automatic start_block();
+    bit [31:0] config_word;
+    core_reset(12, 0.4 * period);
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_rst_n = 1;
+    wait_cycles(4);
+    port_checks = 1;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_read(REG_CONFIG, config_word);
+    descriptors_built = config_word[4:0];
+    if (descriptors_built < 8 || descriptors_built > 24) fail($sformatf("CONFIG gives %0d descriptors", descriptors_built));
+    model.descriptor_count = descriptors_built;
+    train();
+  endtask
+
+  task automatic set_descriptor(int index, descriptor_t desc);
+    reg_write(REG_DESC_STAGE0, descriptor_word0(desc));
+    reg_write(REG_DESC_STAGE1, descriptor_word1(desc));
+    reg_write(REG_DESC_COMMIT, index);
+  endtask
+
+  task automatic check_descriptor(int index);
+    reg_expect(REG_DESC_BASE + 12'(2*index), descriptor_word0(model.descriptors[index]), 32'hC3FF_FFFF, $sformatf("DESC_%0d word 0", index));
+    reg_expect(REG_DESC_BASE + 12'(2*index + 1), descriptor_word1(model.descriptors[index]), 32'h00FF_FFFF, $sformatf("DESC_%0d word 1", index));
+  endtask
+
+  task automatic set_ctrl(bit inject, bit check, bit read_records, bit write_records);
+    reg_write(REG_CTRL, {28'b0, write_records, read_records, check, inject});
+  endtask
+
+  task automatic set_window(bit [7:0] region, bit [16:0] row);
+    reg_write(REG_WIN_BASE, {7'b0, region, row});
+  endtask
+
+  task automatic read_entry(bit [7:0] region, output mark_entry_t entry);
+    bit [31:0] counts0;
+    bit [31:0] counts1;
+    bit [31:0] marks;
+    reg_write(REG_MT_REGION, region);
+    reg_write(REG_MT_CMD, 1);
+    reg_read(REG_MT_COUNTS0, counts0);
+    reg_read(REG_MT_COUNTS1, counts1);
+    reg_read(REG_MT_MARKS, marks);
+    mt_counts0 = counts0;
+    mt_counts1 = counts1;
+    mt_marks = marks;
+    entry.counts = {counts1[19:0], counts0[29:0]};
+    entry.marks = marks[9:0];
+  endtask
+
+  function automatic string entry_text(mark_entry_t entry);
+    string text = $sformatf("marks %b counts", entry.marks);
+    for (int d = 0; d < DEVICES; d++) text = {text, $sformatf(" %0d", entry.counts[5*d +: 5])};
+    return text;
+  endfunction
+
+  task automatic check_entry(bit [7:0] region);
+    mark_entry_t entry;
+    read_entry(region, entry);
+    if (candidates_open && region == candidate_region) begin
+      entry_candidate kept[$];
+      foreach (candidates[i]) if (candidates[i].applied && candidates[i].entry == entry) kept.push_back(candidates[i]);
+      if (kept.size() == 0) begin
+        fail($sformatf("mark table region %h: %s matches none of %0d candidates, first %s", region, entry_text(entry),
+                       candidates.size(), candidates.size() > 0 ? entry_text(candidates[0].entry) : "none"));
+        model.entries[region] = entry;
+      end else begin
+        model.entries[region] = kept[0].entry;
+      end
+      candidates_open = 0;
+      candidates.delete();
+      return;
+    end
+    if (entry != model.entries[region])
+      fail($sformatf("mark table region %h: expected %s got %s", region, entry_text(model.entries[region]), entry_text(entry)));
+  endtask
+
+  task automatic write_entry(bit [7:0] region, mark_entry_t entry);
+    reg_write(REG_MT_REGION, region);
+    reg_write(REG_MT_COUNTS0, {2'b0, entry.counts[29:0]});
+    reg_write(REG_MT_COUNTS1, {12'b0, entry.counts[49:30]});
+    reg_write(REG_MT_MARKS, {22'b0, entry.marks});
+    reg_write(REG_MT_CMD, 2);
+  endtask
+
+  task automatic check_line(bit [7:0] line);
+    bit [31:0] valid;
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_write(REG_SH_ADDR, {21'b0, 3'd0, line});
+    reg_read(REG_SH_VALID, valid);
+    if (valid[0] != model.line_valid[line])
+      fail($sformatf("shadow line %h: expected valid %b got %b", line, model.line_valid[line], valid[0]));
+    if (!model.line_valid[line]) return;
+    for (int macro = 0; macro < 8; macro++) begin
+      bit [63:0] expected = model.line_data[line][256*(macro/4) + 64*(macro%4) +: 64];
+      reg_write(REG_SH_ADDR, {21'b0, 3'(macro), line});
+      reg_write(REG_SH_CMD, 1);
+      reg_read(REG_SH_DATA_LO, low);
+      reg_read(REG_SH_DATA_HI, high);
+      if ({high, low} != expected)
+        fail($sformatf("shadow line %h macro %0d: expected %h got %h", line, macro, expected, {high, low}));
+    end
+  endtask
+
+  task automatic check_lanes_clean();
+    bit [31:0] status;
+    reg_read(REG_LANE_STATUS, status);
+    if (status[3:0] != 0) fail($sformatf("LANE_STATUS reports overflow or underflow: %h", status));
+    if (status[9:8] != 2'b11) fail($sformatf("LANE_STATUS shows a lane stopped: %h", status));
+  endtask
+
+  task automatic check_drops(int expected);
+    reg_expect(REG_LOG_DROPS, expected, 32'h0000_FFFF, "LOG_DROPS");
+  endtask
+
+  // standard set-up used by several runs
+
+  bit [7:0] region_a = 8'h21;
+  bit [7:0] region_b = 8'h42;
+  bit [7:0] region_c = 8'h13;
+  bit [7:0] region_d = 8'h9C;
+  bit [17:0] row_a = 18'h00123;
+  bit [17:0] row_b = 18'h2F0F1;
+  bit [7:0] window_region = 8'h42;
+  bit [16:0] window_row = 17'h1_0200;
+
+  task automatic standard_setup();
+    set_descriptor(0, make_descriptor(region_a, 1, 0, 2, 4'hF, 16'h0003));
+    set_descriptor(1, make_descriptor(region_a, 0, row_a, 7, 4'h1, 16'hFFFF));
+    set_descriptor(2, make_descriptor(region_b, 1, 0, 4, 4'h6, 16'h0F00));
+    set_descriptor(3, make_descriptor(region_b, 1, 0, 9, 4'h8, 16'h00F0));
+    set_descriptor(4, make_descriptor(region_c, 1, 0, 0, 4'hF, 16'h3000));
+    set_descriptor(5, make_descriptor(region_c, 1, 0, 5, 4'hF, 16'h3000));
+    set_descriptor(6, make_descriptor(region_d, 0, row_b, 12, 4'hF, 16'hFFFF));
+    reg_write(REG_THRESHOLD, 12);
+    reg_write(REG_POISON, 32'hDEAD_BEEF);
+    reg_write(REG_SPARE, 3);
+    set_window(window_region, window_row);
+    set_ctrl(1, 1, 1, 1);
+    traffic_regions = '{region_a, region_b, region_c, region_d, 8'h05, 8'h77};
+    traffic_rows = '{row_a, row_b, 18'h00000, 18'h3FFFF};
+    window_columns = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h10, 7'h11, 7'h7F, 7'h40};
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int measure = 4000;
+    start_block();
+    standard_setup();
+    window_percent = 40;
+    single_error_percent = 8;
+    double_error_percent = 2;
+    traffic_read_percent = 50;
+    ready_percent = 80;
+    traffic_load = 100;
+    wait_cycles(200);
+    count_from = cycle + 10;
+    count_to = count_from + measure;
+    halves_counted = 0;
+    while (!(cycle >= count_to + 4)) tick();
+    $display("FIGURE halfbursts_per_kcycle %0d", (halves_counted * 1000) / measure);
+    $display("workload: %0d bursts, %0d words and %0d halves checked, %0d records", burst_count, words_checked,
+             halves_checked, records_received);
+    drain();
+    check_drops(0);
+    foreach (traffic_regions[i]) check_entry(traffic_regions[i]);
+    check_entry(window_region);
+    for (int i = 0; i < 4; i++) check_line({1'b0, window_columns[i]});
+    check_lanes_clean();
+  endtask
+
+  task automatic drift_phase(realtime period0, realtime period1, int cycles, string what);
+    rx_period[0] = period0;
+    rx_period[1] = period1;
+    wait_cycles(cycles);
+    $display("drift %s: latency lane 0 %.3f, lane 1 %.3f cycles, residence %.3f and %.3f", what, latency_last[0],
+             latency_last[1], latency_last[0] - 2.0 - trims[0], latency_last[1] - 2.0 - trims[1]);
+  endtask
+
+  task automatic run_drift();
+    real low;
+    real high;
+    start_block();
+    standard_setup();
+    window_percent = 20;
+    traffic_load = 70;
+    ready_percent = 90;
+    wait_cycles(100);
+    for (int lane = 0; lane < 2; lane++) begin
+      latency_min[lane] = 1.0e9;
+      latency_max[lane] = 0.0;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      residence_min[lane] = 1.0e9;
+      residence_max[lane] = 0.0;
+    end
+    begin_step("start phase");
+    $display("drift start: latency lane 0 %.3f, lane 1 %.3f cycles", latency_last[0], latency_last[1]);
+    $display("FIGURE latency_start_lane0_cycles %.3f", latency_last[0]);
+    $display("FIGURE latency_start_lane1_cycles %.3f", latency_last[1]);
+    begin_step("rx_clk0 drifts a full cycle late and rx_clk1 a full cycle early");
+    drift_phase(period * 1.001, period * 0.999, 1000, "lane 0 a cycle late, lane 1 a cycle early");
+    $display("FIGURE latency_late_lane0_cycles %.3f", latency_last[0]);
+    $display("FIGURE latency_early_lane1_cycles %.3f", latency_last[1]);
+    begin_step("both lanes drift back to the start phase");
+    drift_phase(period * 0.999, period * 1.001, 1000, "both back at the start phase");
+    begin_step("rx_clk0 drifts a full cycle early and rx_clk1 a full cycle late");
+    drift_phase(period * 0.999, period * 1.001, 1000, "lane 0 a cycle early, lane 1 a cycle late");
+    $display("FIGURE latency_early_lane0_cycles %.3f", latency_last[0]);
+    $display("FIGURE latency_late_lane1_cycles %.3f", latency_last[1]);
+    begin_step("both lanes drift back to the start phase");
+    drift_phase(period * 1.001, period * 0.999, 1000, "both back at the start phase");
+    rx_period[0] = period;
+    rx_period[1] = period;
+    wait_cycles(50);
+    drain();
+    check_lanes_clean();
+    low = latency_min[0] < latency_min[1] ? latency_min[0] : latency_min[1];
+    high = latency_max[0] > latency_max[1] ? latency_max[0] : latency_max[1];
+    $display("drift: lane 0 %.3f to %.3f cycles, lane 1 %.3f to %.3f cycles", latency_min[0], latency_max[0],
+             latency_min[1], latency_max[1]);
+    $display("drift: residence lane 0 %.3f to %.3f cycles, lane 1 %.3f to %.3f cycles", residence_min[0], residence_max[0],
+             residence_min[1], residence_max[1]);
+    if (residence_max[0] - residence_min[0] < 1.9 || residence_max[1] - residence_min[1] < 1.9)
+      fail("drift: the residence did not move a full cycle either way on both lanes");
+    $display("FIGURE latency_min_cycles %.3f", low);
+    $display("FIGURE latency_max_cycles %.3f", high);
+    if (high > LATENCY_LIMIT) fail($sformatf("latency %.3f cycles exceeds %.1f", high, LATENCY_LIMIT));
+  endtask
+
+  task automatic run_inject();
+    bit [17:0] row = 18'h01555;
+    start_block();
+    set_ctrl(1, 0, 1, 0);
+    reg_write(REG_THRESHOLD, 0);
+
+    begin_step("whole devices across chosen beats");
+    set_descriptor(0, make_descriptor(region_a, 1, 0, 0, 4'hF, 16'h8001));
+    set_descriptor(1, make_descriptor(region_a, 0, row, 6, 4'hF, 16'h0180));
+    set_descriptor(2, make_descriptor(region_b, 1, 0, 9, 4'hF, 16'hAAAA));
+    set_descriptor(3, make_descriptor(region_c, 1, 0, 3, 4'hF, 16'hFFFF));
+    set_descriptor(4, make_descriptor(region_c, 1, 0, 3, 4'hF, 16'h00FF));
+    traffic_regions = '{region_a, region_b, region_c, 8'h66};
+    traffic_rows = '{row, 18'h00001};
+    traffic_read_percent = 80;
+    traffic_load = 60;
+    wait_cycles(700);
+    drain();
+    check_descriptor(0);
+    check_descriptor(4);
+
+    begin_step("single DQs, overlapping descriptors and an out-of-range device");
+    set_descriptor(0, make_descriptor(region_a, 1, 0, 1, 4'h1, 16'h0F0F));
+    set_descriptor(1, make_descriptor(region_a, 1, 0, 1, 4'h3, 16'h00FF));
+    set_descriptor(2, make_descriptor(region_b, 1, 0, 8, 4'h4, 16'h0001));
+    set_descriptor(3, make_descriptor(region_b, 1, 0, 5, 4'h8, 16'h8000));
+    set_descriptor(4, make_descriptor(region_c, 1, 0, 13, 4'hF, 16'hFFFF));
+    set_descriptor(descriptors_built - 1, make_descriptor(region_c, 0, row, 2, 4'h2, 16'h4242));
+    set_descriptor(descriptors_built, make_descriptor(region_c, 1, 0, 7, 4'hF, 16'hFFFF));
+    set_descriptor(31, make_descriptor(region_c, 1, 0, 8, 4'hF, 16'hFFFF));
+    traffic_load = 60;
+    wait_cycles(700);
+    drain();
+    check_descriptor(1);
+    check_descriptor(descriptors_built - 1);
+
+    begin_step("injection off keeps matches but corrupts nothing");
+    set_ctrl(0, 0, 1, 0);
+    traffic_load = 60;
+    wait_cycles(400);
+    drain();
+  endtask
+
+  burst_item chain[$];
+
+  task automatic back_to_back(bit [7:0] region, int count);
+    burst_item item;
+    chain.delete();
+    for (int i = 0; i < count; i++) begin
+      item = read_item(region, 18'($urandom), 11'($urandom), {random_data(), random_data()});
+      user_requests.push_back(item);
+      chain.push_back(item);
+    end
+    while (!(item.issued)) tick();
+  endtask
+
+  // the first burst of the chain whose record shows the mark must directly follow the burst that raised it
+  function automatic void check_mark_in_next_burst(int raised_by, int device);
+    int first = -1;
+    foreach (chain[i]) begin
+      bit [63:0] record = 0;
+      foreach (received_log[k]) if (received_log[k][63:62] == 2'b01 && received_log[k][61:47] == chain[i].cmd.tag) record = received_log[k];
+      if (record == 0) fail($sformatf("no read record for burst %0d of the chain", i));
+      else if (first < 0 && record[5 + device]) first = i;
+    end
+    if (first != raised_by + 1)
+      fail($sformatf("mark of device %0d first in force for burst %0d of the chain, expected burst %0d", device, first, raised_by + 1));
+    else if (chain[first].word != chain[raised_by].word + 2)
+      fail($sformatf("bench: bursts %0d and %0d of the chain are %0d words apart", raised_by, first, chain[first].word - chain[raised_by].word));
+  endfunction
+
+  task automatic run_marks();
+    mark_entry_t entry;
+    burst_item item;
+    start_block();
+    set_ctrl(1, 0, 1, 0);
+    reg_write(REG_THRESHOLD, 8);
+
+    begin_step("one burst raises a mark that the next burst uses two cycles later");
+    set_descriptor(0, make_descriptor(region_a, 1, 0, 3, 4'h1, 16'hFFFF));
+    set_descriptor(1, make_descriptor(region_a, 1, 0, 6, 4'hF, 16'h0300));
+    back_to_back(region_a, 6);
+    drain();
+    check_entry(region_a);
+    check_mark_in_next_burst(1, 3);
+
+    begin_step("three devices reach the threshold in one burst");
+    entry = '0;
+    entry.counts[5*1 +: 5] = 7;
+    entry.counts[5*4 +: 5] = 7;
+    entry.counts[5*6 +: 5] = 7;
+    write_entry(region_b, entry);
+    check_entry(region_b);
+    set_descriptor(2, make_descriptor(region_b, 1, 0, 1, 4'h2, 16'h0003));
+    set_descriptor(3, make_descriptor(region_b, 1, 0, 4, 4'h4, 16'h000C));
+    set_descriptor(4, make_descriptor(region_b, 1, 0, 6, 4'h8, 16'h0030));
+    back_to_back(region_b, 4);
+    drain();
+    check_entry(region_b);
+
+    begin_step("one mark, two marks, and a write with three marks keeps the lowest two");
+    entry = '0;
+    entry.marks = 10'b00_0010_0000;
+    write_entry(region_c, entry);
+    set_descriptor(5, make_descriptor(region_c, 1, 0, 5, 4'hF, 16'h00FF));
+    set_descriptor(6, make_descriptor(region_c, 1, 0, 8, 4'h3, 16'h0F00));
+    reg_write(REG_THRESHOLD, 31);
+    back_to_back(region_c, 4);
+    drain();
+    entry.marks = 10'b10_1000_0100;
+    write_entry(region_c, entry);
+    check_entry(region_c);
+    back_to_back(region_c, 4);
+    drain();
+    check_entry(region_c);
+
+    begin_step("lowered threshold marks at the next update");
+    reg_write(REG_THRESHOLD, 3);
+    back_to_back(region_a, 2);
+    drain();
+    check_entry(region_a);
+
+    begin_step("clear marks with bursts to the region in flight");
+    reg_write(REG_THRESHOLD, 8);
+    traffic_regions = '{region_a, region_d, 8'h05};
+    traffic_rows = '{18'h00000};
+    traffic_read_percent = 90;
+    traffic_load = 50;
+    wait_cycles(100);
+    entry = '0;
+    reg_write(REG_MT_REGION, region_a);
+    reg_write(REG_MT_COUNTS0, 0);
+    reg_write(REG_MT_COUNTS1, 0);
+    reg_write(REG_MT_MARKS, 0);
+    candidates_open = 1;
+    candidate_region = region_a;
+    candidate_write = '0;
+    candidate_bursts = 0;
+    begin
+      entry_candidate first = new;
+      first.entry = model.entries[region_a];
+      first.applied = 0;
+      candidates.delete();
+      candidates.push_back(first);
+    end
+    candidate_deadline = 1 << 30;
+    reg_write(REG_MT_CMD, 2);
+    candidate_deadline = cycle + 8;
+    wait_cycles(200);
+    drain();
+    check_entry(region_a);
+    check_entry(region_d);
+  endtask
+
+  task automatic run_window();
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    line_t poisoned;
+    burst_item item;
+    burst_item write;
+    bit [16:0] other_row = 17'h0_0777;
+    read_delay = 55;
+    write_delay = 52;
+    start_block();
+    reg_write(REG_POISON, 32'hC0DE_F00D);
+    reg_write(REG_SPARE, 5);
+    reg_write(REG_THRESHOLD, 0);
+    set_window(window_region, window_row);
+    set_ctrl(1, 1, 1, 1);
+    set_descriptor(0, make_descriptor(window_region, 1, 0, 2, 4'hF, 16'hFFFF));
+    user_gap = 4;
+
+    begin_step("capture, then scrub, sparing, poison and mismatch writes");
+    line_a = {random_data(), random_data()};
+    issue(read_item(window_region, {window_row, 1'b0}, 11'h010, line_a));
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, line_a);
+    issue(write);
+    expect_write_class(write, WRITE_SCRUB);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, change_device(line_a, 5));
+    issue(write);
+    expect_write_class(write, WRITE_SPARING);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, poison_line(32'hC0DE_F00D));
+    issue(write);
+    expect_write_class(write, WRITE_POISON);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, change_device(change_device(line_a, 0), 7));
+    issue(write);
+    expect_write_class(write, WRITE_MISMATCH);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, change_device(line_a, 6));
+    issue(write);
+    expect_write_class(write, WRITE_MISMATCH);
+    drain();
+    check_write_classes();
+
+    begin_step("poison wins over sparing when only the spare device differs");
+    poisoned = change_device(poison_line(32'hC0DE_F00D), 5);
+    issue(read_item(window_region, {window_row, 1'b1}, 11'h7F5, poisoned));
+    write = write_item(window_region, {window_row, 1'b1}, 11'h7F5, poison_line(32'hC0DE_F00D));
+    issue(write);
+    expect_write_class(write, WRITE_POISON);
+    drain();
+    check_write_classes();
+
+    begin_step("(a) real module error in device 3 read into the window, then a scrub of the corrected data");
+    set_ctrl(0, 1, 1, 1);
+    line_b = {random_data(), random_data()};
+    item = read_item(window_region, {window_row, 1'b1}, 11'h020, line_b);
+    item.raw[0][80*0 + 8*3 +: 8] ^= 8'h5C;
+    item.raw[0][80*2 + 8*3 +: 8] ^= 8'h01;
+    item.raw[1][80*3 + 8*3 +: 8] ^= 8'h81;
+    issue(item);
+    write = write_item(window_region, {window_row, 1'b1}, 11'h020, line_b);
+    issue(write);
+    expect_write_class(write, WRITE_SCRUB);
+    drain();
+    check_write_classes();
+    check_line(8'h82);
+    set_ctrl(1, 1, 1, 1);
+
+    begin_step("an uncorrectable capture leaves the line invalid");
+    line_c = {random_data(), random_data()};
+    item = read_item(window_region, {window_row, 1'b0}, 11'h030, line_c);
+    item.raw[1][80*2 + 8*1 +: 8] ^= 8'h11;
+    item.raw[1][80*2 + 8*4 +: 8] ^= 8'h22;
+    issue(item);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h030, line_c);
+    issue(write);
+    expect_no_record(write);
+    drain();
+    check_write_classes();
+    check_line(8'h03);
+
+    begin_step("unchecked writes outside the window, to an unread line and with check_en clear");
+    write = write_item(window_region, {other_row, 1'b0}, 11'h010, line_a);
+    issue(write);
+    expect_no_record(write);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h500, line_a);
+    issue(write);
+    expect_no_record(write);
+    drain();
+    check_line(8'h01);
+    check_line(8'h02);
+    check_line(8'hFF);
+    set_ctrl(1, 0, 1, 1);
+    write = write_item(window_region, {window_row, 1'b0}, 11'h010, line_a);
+    issue(write);
+    expect_no_record(write);
+    drain();
+    set_ctrl(1, 1, 1, 1);
+    check_write_classes();
+
+    begin_step("back-to-back read and write of a line that was valid before the read");
+    user_gap = 2;
+    line_b = {random_data(), random_data()};
+    issue(read_item(window_region, {window_row, 1'b1}, 11'h450, {random_data(), random_data()}));
+    drain();
+    item = read_item(window_region, {window_row, 1'b1}, 11'h450, line_b);
+    issue(item);
+    write = write_item(window_region, {window_row, 1'b1}, 11'h450, line_b);
+    issue(write);
+    if (write.word != item.word + 2) fail($sformatf("bench: write follows its read after %0d words", write.word - item.word));
+    expect_write_class(write, WRITE_SCRUB);
+    drain();
+    check_write_classes();
+
+    begin_step("back-to-back read and write of a line that was invalid before the read");
+    line_b = {random_data(), random_data()};
+    item = read_item(window_region, {window_row, 1'b1}, 11'h440, line_b);
+    issue(item);
+    write = write_item(window_region, {window_row, 1'b1}, 11'h440, change_device(line_b, 5));
+    issue(write);
+    if (write.word != item.word + 2) fail($sformatf("bench: write follows its read after %0d words", write.word - item.word));
+    expect_write_class(write, WRITE_SPARING);
+    drain();
+    check_write_classes();
+    check_line(8'hC4);
+
+    begin_step("back-to-back write after a read whose reference decode is uncorrectable");
+    line_b = {random_data(), random_data()};
+    item = read_item(window_region, {window_row, 1'b1}, 11'h460, line_b);
+    item.raw[0][80*1 + 8*2 +: 8] ^= 8'h44;
+    item.raw[0][80*1 + 8*7 +: 8] ^= 8'h09;
+    issue(item);
+    write = write_item(window_region, {window_row, 1'b1}, 11'h460, line_b);
+    issue(write);
+    if (write.word != item.word + 2) fail($sformatf("bench: write follows its read after %0d words", write.word - item.word));
+    expect_no_record(write);
+    drain();
+    check_write_classes();
+    check_line(8'hC6);
+    user_gap = 4;
+
+    begin_step("(b) window base moved from R0 to R1 with a read of R0 in flight");
+    line_c = {random_data(), random_data()};
+    item = read_item(window_region, {window_row, 1'b0}, 11'h050, line_c);
+    issue(item);
+    set_window(window_region, other_row);
+    if (cycle >= item.word + frame - 1) fail("bench: window base write finished after the in-flight read reached its slot");
+    drain();
+    check_line(8'h05);
+    write = write_item(window_region, {other_row, 1'b0}, 11'h050, line_c);
+    issue(write);
+    expect_no_record(write);
+    drain();
+    check_write_classes();
+    line_b = {random_data(), random_data()};
+    issue(read_item(window_region, {other_row, 1'b0}, 11'h050, line_b));
+    write = write_item(window_region, {other_row, 1'b0}, 11'h050, line_b);
+    issue(write);
+    expect_write_class(write, WRITE_SCRUB);
+    drain();
+    check_write_classes();
+    check_line(8'h05);
+    check_line(8'h01);
+  endtask
+
+  task automatic run_log();
+    bit [31:0] value;
+    bit [31:0] level;
+    int dropped_before;
+    start_block();
+    standard_setup();
+    window_percent = 30;
+    traffic_read_percent = 70;
+    traffic_load = 100;
+    ready_percent = 60;
+    wait_cycles(150);
+
+    begin_step("register access during traffic");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
+    reg_expect(REG_RD_LATENCY, rd_latency, 32'h3F, "RD_LATENCY during traffic");
+    reg_expect(REG_CONFIG, descriptors_built, 32'h1F, "CONFIG during traffic");
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS during traffic");
+    check_descriptor(2);
+
+    begin_step("log full with rec_ready low");
+    drops_allowed = 1;
+    ready_forced_low = 1;
+    wait_cycles(320);
+    reg_read(REG_LOG_LEVEL, level);
+    if (level[6:0] != 64) fail($sformatf("LOG_LEVEL %0d with the log full", level[6:0]));
+    ready_forced_low = 0;
+    ready_percent = 100;
+    wait_cycles(200);
+    ready_percent = 70;
+    drain();
+    drops_allowed = 0;
+    reg_read(REG_LOG_DROPS, value);
+    $display("log: %0d records received, %0d dropped in %0d gaps, LOG_DROPS %0d", records_received, records_dropped,
+             drop_gaps, value[15:0]);
+    if (records_dropped == 0) fail("log: no record was dropped with rec_ready low");
+    if (value[15:0] != records_dropped) fail($sformatf("LOG_DROPS %0d, records missing %0d", value[15:0], records_dropped));
+    if (drop_gaps != 1) fail($sformatf("log: records missing in %0d places, expected one", drop_gaps));
+    reg_write(REG_LOG_DROPS, 0);
+    check_drops(0);
+    reg_expect(REG_LOG_LEVEL, 0, 32'h7F, "LOG_LEVEL after drain");
+
+    begin_step("a write burst that overlaps a read is dropped and counted");
+    begin
+      burst_item first = read_item(region_a, row_a, 11'h001, {random_data(), random_data()});
+      command_t clash = make_command(OP_WRITE, window_region, {window_row, 1'b0}, 11'h010, 15'h1234);
+      user_requests.push_back(first);
+      while (!(first.issued)) tick();
+      while (!(cycle == first.command_edge + 1)) tick();
+      raw_commands.push_back(clash);
+    end
+    drain();
+    reg_expect(REG_EVENTS, 1, 32'hFFFF_FFFF, "EVENTS after one collision");
+    reg_write(REG_EVENTS, 0);
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS after clear");
+  endtask
+
+  task automatic probe_reads(int count, bit [6:0] first_column);
+    for (int i = 0; i < count; i++) raw_commands.push_back(make_command(OP_READ, 8'h00, 18'h00000, {first_column + 7'(i), 4'h0}, 15'(i)));
+  endtask
+
+  // core reset in the middle of traffic, released a twentieth of a cycle after a core edge
+  task automatic core_reset_in_traffic(int low_cycles, bit [6:0] probe_low, bit [6:0] probe_high);
+    @(posedge pins.core_clk);
+    #(0.3 * period);
+    pins.core_rst_n = 0;
+    in_reset = 1;
+    lane_mode[0] = LANE_IGNORE;
+    lane_mode[1] = LANE_IGNORE;
+    tx_clock_from = 1 << 30;
+    clear_bench_state();
+    model.reset();
+    model.descriptor_count = descriptors_built;
+    rd_latency = 16;
+    wr_latency = 16;
+    trims[0] = 0;
+    trims[1] = 0;
+    wait_cycles(2);
+    probe_reads(6, probe_low);
+    wait_cycles(low_cycles);
+    #(0.05 * period);
+    pins.core_rst_n = 1;
+    probe_reads(6, probe_high);
+    ready_percent = 100;
+    @(posedge pins.core_clk);
+    in_reset = 0;
+    tx_clock_from = cycle + 4;
+  endtask
+
+  // the probe reads hit the reset window (region 0, row 0), so a taken one leaves its line valid
+  task automatic check_probes(bit [6:0] probe_low, bit [6:0] probe_high);
+    bit [31:0] valid;
+    string accepted = "";
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_SH_ADDR, {24'b0, 1'b0, probe_low + 7'(i)});
+      reg_read(REG_SH_VALID, valid);
+      if (valid[0]) fail($sformatf("read command %0d presented during core reset was taken", i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_SH_ADDR, {24'b0, 1'b0, probe_high + 7'(i)});
+      reg_read(REG_SH_VALID, valid);
+      accepted = {accepted, valid[0] ? "1" : "0"};
+    end
+    $display("resets: reads presented at the first six edges after core_rst_n rises taken %s", accepted);
+    // the third edge takes the first command, and each read then drops the one behind it for overlap
+    if (accepted != "001010") fail($sformatf("reads after core reset taken %s, expected 001010", accepted));
+  endtask
+
+  task automatic check_reset_values();
+    mark_entry_t entry;
+    reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after core reset");
+    reg_expect(REG_THRESHOLD, 8, 32'hFFFF_FFFF, "THRESHOLD after core reset");
+    reg_expect(REG_SPARE, 0, 32'hFFFF_FFFF, "SPARE after core reset");
+    reg_expect(REG_POISON, 0, 32'hFFFF_FFFF, "POISON after core reset");
+    reg_expect(REG_LOG_LEVEL, 0, 32'hFFFF_FFFF, "LOG_LEVEL after core reset");
+    reg_expect(REG_LOG_DROPS, 0, 32'hFFFF_FFFF, "LOG_DROPS after core reset");
+    reg_expect(REG_DESC_BASE, 0, 32'hFFFF_FFFF, "DESC_0 word 0 after core reset");
+    read_entry(region_a, entry);
+    if (entry != 0) fail($sformatf("mark table region %h after core reset: %s", region_a, entry_text(entry)));
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    start_block();
+    standard_setup();
+    traffic_load = 60;
+    ready_percent = 70;
+    wait_cycles(300);
+
+    begin_step("core reset in mid-traffic with a register read open across it");
+    fork
+      begin
+        while (pins.core_rst_n) @(pins.core_rst_n);
+        wait_cycles(3);
+        reg_read(REG_RD_LATENCY, value);
+        if (value[5:0] != 16) fail($sformatf("RD_LATENCY read across core reset gives %0d, expected 16", value[5:0]));
+        if (!pins.core_rst_n) fail("register read acknowledged during core reset");
+      end
+      core_reset_in_traffic(10, 7'h10, 7'h20);
+    join
+    wait_cycles(60);
+    check_probes(7'h10, 7'h20);
+    check_reset_values();
+    set_window(8'h00, 17'h0);
+    train();
+    standard_setup();
+    traffic_load = 60;
+    wait_cycles(300);
+
+    begin_step("core reset in mid-traffic with a register write in the first cycle after it ends");
+    fork
+      begin
+        while (!pins.core_rst_n) @(pins.core_rst_n);
+        while (pins.core_rst_n) @(pins.core_rst_n);
+        while (!pins.core_rst_n) @(pins.core_rst_n);
+        reg_write(REG_THRESHOLD, 21);
+      end
+      core_reset_in_traffic(12, 7'h30, 7'h40);
+    join
+    reg_expect(REG_THRESHOLD, 21, 32'hFFFF_FFFF, "THRESHOLD written in the first cycle after core reset");
+    wait_cycles(60);
+    check_probes(7'h30, 7'h40);
+    set_window(8'h00, 17'h0);
+    train();
+    standard_setup();
+    traffic_load = 60;
+    wait_cycles(300);
+
+    begin_step("cfg reset in mid-traffic with a register read open across it");
+    fork
+      begin
+        reg_read(REG_THRESHOLD, value);
+        if (value[4:0] != 12) fail($sformatf("THRESHOLD read across cfg reset gives %0d", value[4:0]));
+      end
+      begin
+        @(posedge pins.cfg_clk);
+        #(cfg_drive + 0.4);
+        pins.cfg_rst_n = 0;
+        repeat (4) @(posedge pins.cfg_clk);
+        #(cfg_drive);
+        pins.cfg_rst_n = 1;
+      end
+    join
+    reg_expect(REG_SPARE, 3, 32'hF, "SPARE after cfg reset");
+    wait_cycles(100);
+
+    begin_step("cfg reset in mid-traffic with a register write in the first cycle after it ends");
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_rst_n = 0;
+    repeat (3) @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_rst_n = 1;
+    reg_write(REG_SPARE, 6);
+    reg_expect(REG_SPARE, 6, 32'hF, "SPARE written in the first cycle after cfg reset");
+    reg_expect(REG_THRESHOLD, 12, 32'h1F, "THRESHOLD kept across cfg reset");
+    wait_cycles(100);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      begin_step($sformatf("lane %0d restarted alone in mid-traffic, a read in the first cycle after", lane));
+      drain();
+      traffic_safe = 1;
+      traffic_load = 60;
+      wait_cycles(50);
+      lane_mode[lane] = LANE_IGNORE;
+      lane_offset_known[lane] = 0;
+      reg_write(REG_LANE_CTRL, (trims[1] << 6) | (trims[0] << 4) | (1 << lane));
+      wait_cycles(6);
+      lane_mode[lane] = LANE_ZERO;
+      reg_read(REG_LANE_STATUS, value);
+      if (value[8 + lane]) fail($sformatf("running%0d set while its restart bit is held, LANE_STATUS %h", lane, value));
+      if (!value[9 - lane]) fail($sformatf("running%0d dropped by the restart of the other lane, LANE_STATUS %h", 1 - lane, value));
+      wait_cycles(10);
+      lane_mode[lane] = LANE_IGNORE;
+      reg_write(REG_LANE_CTRL, (trims[1] << 6) | (trims[0] << 4));
+      traffic_load = 0;
+      raw_commands.push_back(make_command(OP_READ, SAFE_REGION, 18'h00000, 11'h000, 15'h7FFF));
+      wait_cycles(100);
+      traffic_off();
+      wait_cycles(rd_latency + 10);
+      traffic_safe = 0;
+      lane_mode[1 - lane] = LANE_SEARCH;
+      train();
+      traffic_load = 60;
+      wait_cycles(200);
+    end
+    drain();
+    check_lanes_clean();
+  endtask
+
+  task automatic run_phases();
+    realtime phases[7][2] = '{'{0.97, 0.03}, '{0.03, 0.09}, '{0.47, 0.53}, '{0.25, 0.31}, '{0.75, 0.69}, '{0.99, 0.93}, '{0.03, 0.97}};
+    start_block();
+    for (int step = 0; step < 7; step++) begin
+      fork
+        core_reset(10, (0.1 + 0.13 * step) * period);
+        begin
+          wait_cycles(2);
+          rx_phase_request[0] = phases[step][0] * period;
+          rx_phase_request[1] = phases[step][1] * period;
+        end
+      join
+      train();
+      $display("phase step %0d: rx_clk0 at %.2f, rx_clk1 at %.2f of a cycle after core_clk, trims %0d %0d, RD_LATENCY %0d",
+               step, phases[step][0], phases[step][1], trims[0], trims[1], rd_latency);
+      set_descriptor(0, make_descriptor(region_a, 1, 0, 7, 4'hF, 16'h00FF));
+      set_descriptor(1, make_descriptor(region_a, 1, 0, 2, 4'h9, 16'hFF00));
+      set_ctrl(1, 0, 1, 0);
+      traffic_regions = '{region_a, 8'h05};
+      traffic_rows = '{18'h00000};
+      traffic_load = 80;
+      wait_cycles(250);
+      drain();
+      $display("phase step %0d: latency lane 0 %.3f, lane 1 %.3f cycles", step, latency_last[0], latency_last[1]);
+    end
+  endtask
+
+  task automatic run_descriptors();
+    int low;
+    int high;
+    int feasible = 0;
+    int categories[3] = '{0, 0, 0};
+    read_delay = 40;
+    write_delay = 37;
+    start_block();
+    set_ctrl(1, 0, 1, 0);
+    reg_write(REG_THRESHOLD, 0);
+    set_descriptor(2, make_descriptor(region_a, 1, 0, 2, 4'hF, 16'h0F0F));
+    set_descriptor(5, make_descriptor(region_a, 1, 0, 4, 4'h5, 16'hF000));
+    check_descriptor(2);
+
+    begin_step("(c) descriptor 2 rewritten while matched reads are queued and in flight");
+    traffic_regions = '{region_a};
+    traffic_rows = '{18'h00000};
+    traffic_read_percent = 100;
+    traffic_load = 100;
+    wait_cycles(100);
+    commit_new = make_descriptor(region_a, 1, 0, 7, 4'hF, 16'h3C3C);
+    commit_old = model.descriptors[2];
+    commit_index = 2;
+    reg_write(REG_DESC_STAGE0, descriptor_word0(commit_new));
+    reg_write(REG_DESC_STAGE1, descriptor_word1(commit_new));
+    commit_start = cycle;
+    commit_end = 1 << 30;
+    commit_open = 1;
+    reg_write(REG_DESC_COMMIT, 2);
+    commit_end = cycle;
+    wait_cycles(rd_latency + 10);
+    commit_open = 0;
+    wait_cycles(100);
+    drain();
+    check_descriptor(2);
+
+    begin_step("the commit cycle must be one that every burst agrees with");
+    low = commit_start;
+    high = commit_end;
+    for (int k = low; k <= high; k++) begin
+      bit ok = 1;
+      foreach (commit_bursts[i]) begin
+        burst_item item = commit_bursts[i];
+        int slot = item.word + frame - 1;
+        bit [2:0] allowed = 0;
+        if (slot == k) ok = 0;
+        if (slot < k) allowed[0] = 1;
+        if (item.command_edge <= k && slot > k) allowed[1] = 1;
+        if (item.command_edge >= k + 1) allowed[2] = 1;
+        if ((allowed & item.seen) == 0) ok = 0;
+      end
+      if (ok) feasible++;
+    end
+    foreach (commit_bursts[i]) categories[commit_bursts[i].category]++;
+    $display("descriptors: %0d reads around the commit, %0d old, %0d uncorrupted, %0d new, %0d commit cycles fit",
+             commit_bursts.size(), categories[0], categories[1], categories[2], feasible);
+    if (feasible == 0) fail("descriptors: no commit cycle explains the corruption of the reads in flight");
+    if (categories[1] == 0) fail("descriptors: no read in flight was left uncorrupted");
+    commit_bursts.delete();
+
+    begin_step("a commit beyond the built descriptors changes nothing");
+    set_descriptor(31, make_descriptor(region_a, 1, 0, 0, 4'hF, 16'hFFFF));
+    set_descriptor(descriptors_built, make_descriptor(region_a, 1, 0, 1, 4'hF, 16'hFFFF));
+    traffic_load = 60;
+    wait_cycles(200);
+    drain();
+  endtask
+
+  task automatic module_error_read(bit [7:0] region, int real_errors, int extra_codewords);
+    burst_item item = read_item(region, 18'($urandom), 11'($urandom), {random_data(), random_data()});
+    for (int half = 0; half < 2; half++) item.raw[half] = add_symbol_errors(item.raw[half], real_errors);
+    for (int i = 0; i < extra_codewords; i++) item.raw[1] = add_symbol_errors(item.raw[1], 1);
+    issue(item);
+  endtask
+
+  task automatic run_module_errors();
+    mark_entry_t entry;
+    start_block();
+    reg_write(REG_THRESHOLD, 0);
+    set_ctrl(0, 0, 1, 0);
+    entry = '0;
+    entry.marks = 10'b00_0000_1000;
+    write_entry(region_b, entry);
+    entry.marks = 10'b01_0000_0010;
+    write_entry(region_c, entry);
+
+    begin_step("module errors without injection, with zero, one and two marks");
+    for (int errors_per_codeword = 0; errors_per_codeword <= 3; errors_per_codeword++) begin
+      for (int i = 0; i < 4; i++) begin
+        module_error_read(region_a, errors_per_codeword, i % 2);
+        module_error_read(region_b, errors_per_codeword, i % 2);
+        module_error_read(region_c, errors_per_codeword, i % 2);
+      end
+    end
+    drain();
+
+    begin_step("module errors with injection and marks");
+    set_descriptor(0, make_descriptor(region_a, 1, 0, 6, 4'hF, 16'h00F0));
+    set_descriptor(1, make_descriptor(region_b, 1, 0, 3, 4'hA, 16'hFFFF));
+    set_descriptor(2, make_descriptor(region_c, 1, 0, 1, 4'h7, 16'h0F0F));
+    set_descriptor(3, make_descriptor(region_c, 1, 0, 8, 4'h1, 16'hF0F0));
+    set_ctrl(1, 0, 1, 0);
+    for (int errors_per_codeword = 0; errors_per_codeword <= 2; errors_per_codeword++) begin
+      for (int i = 0; i < 4; i++) begin
+        module_error_read(region_a, errors_per_codeword, i % 2);
+        module_error_read(region_b, errors_per_codeword, i % 2);
+        module_error_read(region_c, errors_per_codeword, i % 2);
+      end
+    end
+
+    begin_step("random mix under traffic");
+    traffic_regions = '{region_a, region_b, region_c};
+    traffic_rows = '{18'h00000};
+    traffic_read_percent = 100;
+    single_error_percent = 30;
+    double_error_percent = 20;
+    traffic_load = 70;
+    wait_cycles(500);
+    drain();
+    check_entry(region_a);
+    check_entry(region_b);
+    check_entry(region_c);
+  endtask
+
+
+endclass
+
+module cse_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  cse_pins pins();
+
+  cse dut (
+    .core_clk   (pins.core_clk),
+    .core_rst_n (pins.core_rst_n),
+    .rx_clk0    (pins.rx_clk0),
+    .rx_data0   (pins.rx_data0),
+    .rx_clk1    (pins.rx_clk1),
+    .rx_data1   (pins.rx_data1),
+    .tx_clk0    (pins.tx_clk0),
+    .tx_data0   (pins.tx_data0),
+    .tx_clk1    (pins.tx_clk1),
+    .tx_data1   (pins.tx_data1),
+    .cmd_valid  (pins.cmd_valid),
+    .cmd_data   (pins.cmd_data),
+    .rec_valid  (pins.rec_valid),
+    .rec_data   (pins.rec_data),
+    .rec_ready  (pins.rec_ready),
+    .cfg_clk    (pins.cfg_clk),
+    .cfg_rst_n  (pins.cfg_rst_n),
+    .cfg_req    (pins.cfg_req),
+    .cfg_write  (pins.cfg_write),
+    .cfg_addr   (pins.cfg_addr),
+    .cfg_wdata  (pins.cfg_wdata),
+    .cfg_rdata  (pins.cfg_rdata),
+    .cfg_ack    (pins.cfg_ack),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'b0),
+    .scan_out   ()
+  );
+
+  cse_bench bench;
+  realtime period = 1.0;
+  realtime quarter = 0.25;
+  realtime cfg_period = 5.0;
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("test=%s", test_name));
+    quarter = period / 4;
+    cfg_period = 5.0 * period * 1.0013;
+    bench = new(pins);
+    bench.period = period;
+    bench.quarter = quarter;
+    bench.drive_delay = period / 10;
+    bench.cfg_period = cfg_period;
+    bench.cfg_drive = cfg_period / 5;
+    bench.rx_period[0] = period;
+    bench.rx_period[1] = period;
+    bench.rx_first_rise[0] = 1.3 * period;
+    bench.rx_first_rise[1] = 1.36 * period;
+    bench.run(test_name);
+  end
+
+  // clocks
+  initial begin
+    #(period);
+    forever begin
+      pins.core_clk = 1;
+      #(period/2);
+      pins.core_clk = 0;
+      #(period/2);
+    end
+  end
+
+  initial begin
+    #(2.2 * period);
+    forever begin
+      pins.cfg_clk = 1;
+      #(cfg_period/2);
+      pins.cfg_clk = 0;
+      #(cfg_period/2);
+    end
+  end
+
+  always @(posedge pins.core_clk) bench.core_edge();
+  always @(posedge pins.cfg_clk) bench.cfg_edge();
+  always @(negedge pins.cfg_clk) bench.cfg_falling_edge();
+
+  // read lanes, driven from the module so that the lane clocks reach the clock gates behind them
+  task automatic rx_stream(int lane);
+    realtime next_rise;
+    int index = 1;
+    lane_word_t word;
+    wait (bench != null);
+    next_rise = bench.rx_first_rise[lane];
+    word = bench.phy_word(lane, index);
+    bench.rx_fetched[lane] = index;
+    if (lane == 0) pins.rx_data0 = word[79:0];
+    else pins.rx_data1 = word[79:0];
+    forever begin
+      if (bench.rx_phase_request[lane] >= 0.0) begin
+        realtime now_phase = next_rise - period * $floor(next_rise / period);
+        realtime shift = bench.rx_phase_request[lane] - now_phase;
+        if (shift < 0.0) shift += period;
+        next_rise += shift;
+        bench.rx_phase_request[lane] = -1.0;
+      end
+      #(next_rise - $realtime);
+      if (lane == 0) pins.rx_clk0 = 1;
+      else pins.rx_clk1 = 1;
+      bench.rx_rise_time[lane][index % bench.RING] = $realtime;
+      #(quarter);
+      if (lane == 0) pins.rx_data0 = word[159:80];
+      else pins.rx_data1 = word[159:80];
+      #(next_rise + bench.rx_period[lane]/2 - $realtime);
+      if (lane == 0) pins.rx_clk0 = 0;
+      else pins.rx_clk1 = 0;
+      #(quarter);
+      index++;
+      word = bench.phy_word(lane, index);
+      bench.rx_fetched[lane] = index;
+      if (lane == 0) pins.rx_data0 = word[79:0];
+      else pins.rx_data1 = word[79:0];
+      next_rise += bench.rx_period[lane];
+    end
+  endtask
+
+  initial rx_stream(0);
+  initial rx_stream(1);
+
+  // watchdog
+  initial begin
+    #(80000.0 * period);
+    $display("watchdog: run %s still going at %0t ps", test_name, $time);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
