@@ -1,0 +1,87 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, with the commit it ran on.
+Timing is at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty.
+Before the clock tree the clocks are ideal, so hold figures from placement are
+indications only. Area is the standard-cell area without macros and taps.
+A dash marks a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 12 10 10 9 8 6 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - synth-16
+     - 11d3053
+     - synthesis, 53,741 cells
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 8,075.5
+     - `Trial placement and transmit lanes`_
+   * - synth-10
+     - a3d5cf3
+     - synthesis, 50,024 cells
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 7,581.2
+     - `Trial placement and transmit lanes`_
+   * - place-1
+     - a3d5cf3 without the lane placement
+     - placement
+     - -136.7 (tx_clk1)
+     - not kept
+     - -13.5 (tx_clk1)
+     - `-`
+     - `-`
+     - not kept
+     - `Trial placement and transmit lanes`_
+   * - place-2
+     - a3d5cf3
+     - placement
+     - -48.1 (core_clk)
+     - -1,081.4
+     - +4.2
+     - 0 (trial global route)
+     - `-`
+     - 8,632.1
+     - `Trial placement and transmit lanes`_
+   * - bench-1
+     - 5b3f8b2
+     - RTL bench, 10 of 10 runs pass
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+   * - mutants-1
+     - 5b3f8b2
+     - mutants, 26 of 30 and 19 of 20 caught
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+
+.. _Trial placement and transmit lanes: trial_place.rst
+.. _Bench and mutants: bench.rst

@@ -1,0 +1,105 @@
+# ROTANEV-CSE
+
+ROTANEV-CSE is the chipkill stress engine for one DDR5 subchannel of a
+memory-module reliability tester. It receives every snooped BL16 burst from the
+interposer PHY on two forwarded-clock read lanes, passes it to two
+forwarded-clock transmit lanes within nine core cycles, and corrupts reads that
+match one of its fault descriptors on the way. Beside that path it predicts
+what the host's RS(10,8) chipkill decoder will make of every codeword, keeps
+the host's per-region correction counts and erasure marks, checks scrub,
+sparing and poison writes against a shadow window, and logs an outcome record
+for each burst of interest. It handles one half-burst (320 bits) per core
+cycle and never stalls.
+
+The block is one flat level, top module `cse`, in ASAP7 at 1.0 GHz, with about
+50,000 cells and 11 SRAM macros. The specification, the interface and the
+design review are in `doc/` (reStructuredText).
+
+![Placed layout](runs/place_layout.png)
+
+Placed design (run place-2): shadow macros east in two rows of four, mark
+table macros in the middle, log macro north, lanes on the west edge.
+
+## Status
+
+The design is not signed off. It has been taken through placement, and the
+clock tree, routing and the full sign-off run are the open work. The figures
+below come from the runs listed in `runs/runs.rst`, and the commit of each run
+is given there.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cells | about 50,000 (limit 100,000) | 53,741 at first synthesis (16 descriptors), 50,024 with FAULT_DESCRIPTORS = 10 | synth-16, synth-10 |
+| Throughput | 1000 half-bursts per 1000 cycles | 1000 | bench-1, workload |
+| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | bench-1, drift |
+| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | bench-1, drift |
+| Setup at SS, placed | within 50 ps of the period | -48.1 ps (core_clk), tx lanes -7.0 and -7.2 ps, ideal clocks | place-2 |
+| Hold at SS and FF | met | not judged yet (ideal clocks at placement) | |
+| Transmit pins | within ±40 ps of tx_clk, both corners | estimate at placement only | place-2 |
+| Read lanes | valid 170 ps either side of each rx_clk edge | +43.8 and +56.4 ps setup at placement, ideal clocks | place-2 |
+| core_clk tree | insertion 350 ps, skew 80 ps at most | not built yet | |
+| rx_clk trees | insertion 150 ps, skew 30 ps at most | not built yet | |
+| SLVT share | 28% of cells at most | 1.3% placed | place-2 |
+| Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed | place-2 |
+| Static IR drop | 3% per rail | not run yet | |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants-1 |
+| Coverage | 90% of lines and branches | not run yet | |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is the
+project's sign-off and is not part of this repository, and Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`) and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/cse.toml` signs the
+design off.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
+
+- `signoff run signoff/cse.toml --only lock,design,bench,mutants`, the bench on
+  the RTL and the mutant check;
+- `make flow-ci`, which synthesises, floorplans and places the block from a
+  clean build (failing on an unconstrained endpoint, a constraint that matches
+  nothing, an illegal macro or an unconnected supply), checks the placed design
+  against the floorplan and scan targets with `scripts/check_floorplan.tcl`,
+  and runs `signoff run --early` on the placed database.
+
+Other targets: `make bench`, `make mutants`, `make coverage`, `make place`,
+`make picture` (the layout picture), `make checks` (scan shift simulation,
+four-state reset simulation and cell report, each with a `-bad` target that
+shows it rejecting a broken input), and `make cts route final eco` for the back
+end. `build/` holds every result and is rebuilt from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file, and models of the three macros |
+| model/ | reference model (SystemVerilog package) |
+| tb/ | self-checking top-level testbench |
+| constraints/ | SDC for the modes func and shift |
+| flow/ | Tcl flow library, and the block's setup, floorplan, power grid, transmit lane and clock files in flow/cse/ |
+| scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, layout picture |
+| signoff/ | sign-off configuration and the specification's locked limits |
+| doc/ | specification, interface and design review |
+| runs/ | run table, run records, layout picture and report excerpts |
+| tests/cases/ | broken inputs that show each project check failing |
+
+## Open items
+
+- Clock trees, timing repair after the tree, routing, fill and GDS, and the full
+  sign-off run in both modes.
+- The transmit-lane window at sign-off. At placement the sum of setup and hold
+  slack on each edge is close to zero, so the derate below each lane's last
+  common clock buffer after the tree is expected to leave a few picoseconds of
+  violation.
+- core_clk has 1.9 ps of margin to the placement target, on paths inside
+  predictor slice 0 from the held marks to the P3 class register.
+- Five surviving mutants (four in the whole-design draw, one in control logic)
+  still need better tests.
+- The multicycle exceptions between core_clk and the forwarded clocks need a
+  testbench assertion that data and clock leave on the same edge.
+- Coverage, the per-lane pin table, clock tree measurements and IR drop have not
+  been run.
