@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=phases",
       "+test=descriptors",
-      "+test=module_errors"
+      "+test=module_errors",
+      "+test=loop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,6 +93,9 @@ if {$mode eq "func"} {
 
     # Every data pin switches on the same core_clk edge as its forwarded
     # clock, so setup and hold are checked on that edge and not on the next one.
+    # The testbench asserts this in every run (tx_edge_watch): each tx_data
+    # change coincides with a tx_clk edge, and the word after each edge is the
+    # one that belongs to it.
     set forwarded [get_clocks {tx_clk0 tx_clk1}]
     set_multicycle_path 0 -setup -rise_from [get_clocks core_clk] -rise_to $forwarded
     set_multicycle_path 0 -setup -fall_from [get_clocks core_clk] -fall_to $forwarded

@@ -254,7 +254,8 @@ A record is offered with rec_valid high and is taken at a rising edge of
 core_clk at which rec_valid and rec_ready are both high. While rec_valid is high
 and the record has not been taken, rec_data is stable. Records are offered in
 the order of their bursts' slots, and a new record can be offered in the cycle
-after one is taken.
+after one is taken. While rec_valid is low, rec_data holds the last record
+taken, or zero if no record has been offered since core reset.
 
 .. list-table:: Read record (type 2'b01)
    :header-rows: 1

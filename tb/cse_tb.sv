@@ -26,55 +26,59 @@ endinterface
 
 import cse_model_pkg::*;
 
-  class burst_item;
-    int id;
-    command_t cmd;
-    bit read;
-    bit safe;
-    bit probe;
-    int command_edge;
-    int word;
-    half_t raw[2];
-    int alternatives;
-    context_t ctx[3];
-    half_t masks[3][2];
-    bit [2:0] seen;
-    bit masked;
-    bit issued;
-    bit processed;
-    bit dropped;
-    int category;
+class burst_item;
+  int id;
+  command_t cmd;
+  bit read;
+  bit safe;
+  bit probe;
+  int command_edge;
+  int word;
+  half_t raw[2];
+  int alternatives;
+  context_t ctx[3];
+  half_t masks[3][2];
+  bit [2:0] seen;
+  bit masked;
+  bit issued;
+  bit processed;
+  bit dropped;
+  int category;
 
-    function new();
-      id = 0;
-      read = 0;
-      safe = 0;
-      probe = 0;
-      command_edge = -1;
-      word = -1;
-      raw[0] = '0;
-      raw[1] = '0;
-      alternatives = 1;
-      seen = 3'b001;
-      masked = 0;
-      issued = 0;
-      processed = 0;
-      dropped = 0;
-      category = 0;
-      for (int a = 0; a < 3; a++) begin
-        ctx[a] = '0;
-        masks[a][0] = '0;
-        masks[a][1] = '0;
-      end
-    endfunction
-  endclass
+  function new();
+    id = 0;
+    read = 0;
+    safe = 0;
+    probe = 0;
+    command_edge = -1;
+    word = -1;
+    raw[0] = '0;
+    raw[1] = '0;
+    alternatives = 1;
+    seen = 3'b001;
+    masked = 0;
+    issued = 0;
+    processed = 0;
+    dropped = 0;
+    category = 0;
+    for (int a = 0; a < 3; a++) begin
+      ctx[a] = '0;
+      masks[a][0] = '0;
+      masks[a][1] = '0;
+    end
+  endfunction
+endclass
 
-  class entry_candidate;
-    mark_entry_t entry;
-    bit applied;
-    burst_result_t predictions[$];
-  endclass
-// the bench runs as class methods, which Verilator keeps as separate coroutines
+class entry_candidate;
+  mark_entry_t entry;
+  bit applied;
+  burst_result_t predictions[$];
+endclass
+
+// Every task called from a module process is inlined into that process by the simulator, which made the
+// bench's C++ too large to compile. Class methods stay separate coroutines, so the bench lives in this
+// class and the module only generates the clocks and drives the lanes, because a lane clock driven through
+// a virtual interface does not reliably reach the clock gates behind it.
 class cse_bench;
 
   localparam int RING = 1024;
@@ -163,13 +167,44 @@ class cse_bench;
     end
   endtask
 
+  // forwarded lanes: every data change leaves with a tx_clk edge
+  // The multicycle exceptions between core_clk and tx_clk0/1 rest on this, and
+  // tx_monitor checks that the word after each edge belongs to that edge.
+  realtime tx_edge_time[2] = '{-1.0, -1.0};
+  int tx_edges_checked = 0;
+
+  task automatic tx_edge_watch(int lane);
+    realtime changed;
+    fork
+      forever begin
+        if (lane == 0) @(pins.tx_clk0);
+        else @(pins.tx_clk1);
+        tx_edge_time[lane] = $realtime;
+      end
+    join_none
+    forever begin
+      if (lane == 0) @(pins.tx_data0);
+      else @(pins.tx_data1);
+      changed = $realtime;
+      if (!port_checks || !pins.core_rst_n || core_reset_edges > 0 || cycle < tx_clock_from + 2) continue;
+      #(period / 8);
+      if (!pins.core_rst_n || core_reset_edges > 0) continue;
+      assert (tx_edge_time[lane] == changed)
+        else $error("tx_data%0d changed at %.3f ns without a tx_clk%0d edge (last edge at %.3f ns)", lane, changed, lane,
+                    tx_edge_time[lane]);
+      tx_edges_checked++;
+    end
+  endtask
+
   task automatic run(string name);
     test_name = name;
-    model = new(16);
+    model = new(0);
     fork
       core_loop();
       tx_monitor(0);
       tx_monitor(1);
+      tx_edge_watch(0);
+      tx_edge_watch(1);
     join_none
     case (test_name)
       "workload": run_workload();
@@ -177,6 +212,7 @@ class cse_bench;
       "inject": run_inject();
       "marks": run_marks();
       "window": run_window();
+      "loop": run_loop();
       "log": run_log();
       "resets": run_resets();
       "phases": run_phases();
@@ -184,7 +220,13 @@ class cse_bench;
       "module_errors": run_module_errors();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    if (test_name != "resets" && test_name != "log") begin
+      begin_step("end of run: the bench's own traffic never collides");
+      reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS at the end of the run");
+    end
+    if (tx_edges_checked == 0) fail("no transmit data change was checked against its tx_clk edge");
     finished = 1;
+    $display("run %s: %0d transmit data changes checked against their tx_clk edge", test_name, tx_edges_checked);
     $display("run %s: %0d cycles, %0d bursts, %0d halves and %0d words checked on the transmit lanes, %0d records",
              test_name, cycle, burst_count, halves_checked, words_checked, records_received);
     if (errors == 0) $display("BENCH PASS");
@@ -205,7 +247,7 @@ class cse_bench;
   bit finished = 0;
 
   cse_model model;
-  int descriptors_built = 16;
+  int descriptors_built = 0;
 
   // failures
 
@@ -718,6 +760,12 @@ class cse_bench;
         return;
       end
     end
+    if (expected_records[0].kind == 0 && expected_records[0].record[63:47] == actual[63:47]) begin
+      fail($sformatf("record %h (%s) differs from the expected %s (lane word %0d)", actual, record_text(actual),
+                     expected_text(expected_records[0]), expected_records[0].slot));
+      void'(expected_records.pop_front());
+      return;
+    end
     fail($sformatf("record %h (%s) not expected here: next expected %s (lane word %0d)", actual, record_text(actual),
                    expected_text(expected_records[0]), expected_records[0].slot));
   endfunction
@@ -921,11 +969,19 @@ class cse_bench;
 
   int tx_clock_from = 1 << 30;
 
+  bit offered_since_reset = 0;
+
   task automatic sample_records();
     if (!port_checks) return;
     if (!pins.core_rst_n || core_reset_edges > 0) begin
       hold_pending = 0;
+      offered_since_reset = 0;
       return;
+    end
+    if (pins.rec_valid) offered_since_reset = 1;
+    else if (!offered_since_reset) begin
+      assert (pins.rec_data == 0)
+        else $error("rec_data %h while no record was offered since core reset", pins.rec_data);
     end
     if (hold_pending) begin
       assert (pins.rec_valid && pins.rec_data == held_record)
@@ -1426,6 +1482,15 @@ class cse_bench;
     halves_counted = 0;
     while (!(cycle >= count_to + 4)) tick();
     $display("FIGURE halfbursts_per_kcycle %0d", (halves_counted * 1000) / measure);
+
+    begin_step("shadow reads through SH_CMD while the window is busy with traffic");
+    begin
+      burst_item quiet = read_item(window_region, {window_row, 1'b1}, 11'h550, {random_data(), random_data()});
+      issue(quiet);
+      wait_cycles(rd_latency + 12);
+      check_line(8'hD5);
+      check_line(8'hD5);
+    end
     $display("workload: %0d bursts, %0d words and %0d halves checked, %0d records", burst_count, words_checked,
              halves_checked, records_received);
     drain();
@@ -1493,6 +1558,45 @@ class cse_bench;
     $display("FIGURE latency_min_cycles %.3f", low);
     $display("FIGURE latency_max_cycles %.3f", high);
     if (high > LATENCY_LIMIT) fail($sformatf("latency %.3f cycles exceeds %.1f", high, LATENCY_LIMIT));
+
+    begin_step("rx_clk0 drifts 1.8 cycles late, past the band, and underflow0 is reported");
+    drift_beyond(0, period * 1.002, 900, 32'h0000_0302);
+    begin_step("rx_clk1 drifts 2.0 cycles early, past the band, and overflow1 is reported");
+    drift_beyond(1, period * 0.998, 1000, 32'h0000_0304);
+  endtask
+
+  // only safe bursts run while a lane is out of its band, since its data can no longer be trusted
+  task automatic drift_beyond(int lane, realtime lane_period, int cycles, bit [31:0] expected_status);
+    bit [31:0] status;
+    drain();
+    traffic_safe = 1;
+    traffic_load = 60;
+    lane_mode[lane] = LANE_IGNORE;
+    reg_write(REG_LANE_STATUS, 32'hF);
+    rx_period[lane] = lane_period;
+    wait_cycles(cycles);
+    rx_period[lane] = period;
+    reg_read(REG_LANE_STATUS, status);
+    $display("drift beyond the band: lane %0d moved %.2f cycles, LANE_STATUS %h", lane, cycles * (lane_period - period) / period, status);
+    if (status != expected_status) fail($sformatf("LANE_STATUS %h after lane %0d left the band, expected %h", status, lane, expected_status));
+
+    // the lane clock returns to its start phase before the lane is restarted, so that the lanes stay within two words
+    rx_period[lane] = 2 * period - lane_period;
+    wait_cycles(cycles);
+    rx_period[lane] = period;
+    reg_write(REG_LANE_CTRL, (trims[1] << 6) | (trims[0] << 4) | (1 << lane));
+    wait_cycles(10);
+    reg_write(REG_LANE_CTRL, (trims[1] << 6) | (trims[0] << 4));
+    wait_cycles(40);
+    traffic_off();
+    wait_cycles(rd_latency + 10);
+    traffic_safe = 0;
+    lane_mode[1 - lane] = LANE_SEARCH;
+    train();
+    traffic_load = 60;
+    wait_cycles(200);
+    drain();
+    check_lanes_clean();
   endtask
 
   task automatic run_inject();
@@ -1500,6 +1604,22 @@ class cse_bench;
     start_block();
     set_ctrl(1, 0, 1, 0);
     reg_write(REG_THRESHOLD, 0);
+
+    begin_step("staging words read back, and a commit copies them");
+    begin
+      descriptor_t staged = make_descriptor(region_b, 0, 18'h2A5A5, 4, 4'h5, 16'h5AA5);
+      reg_write(REG_DESC_STAGE0, descriptor_word0(staged));
+      reg_write(REG_DESC_STAGE1, descriptor_word1(staged));
+      reg_expect(REG_DESC_STAGE0, descriptor_word0(staged), 32'hFFFF_FFFF, "DESC_STAGE0");
+      reg_expect(REG_DESC_STAGE1, descriptor_word1(staged), 32'hFFFF_FFFF, "DESC_STAGE1");
+      reg_expect(REG_DESC_BASE + 12'(2*7), 0, 32'hFFFF_FFFF, "DESC_7 word 0 before its commit");
+      reg_write(REG_DESC_COMMIT, 7);
+      check_descriptor(7);
+      reg_write(REG_DESC_STAGE0, 0);
+      reg_write(REG_DESC_STAGE1, 0);
+      reg_write(REG_DESC_COMMIT, 7);
+      check_descriptor(7);
+    end
 
     begin_step("whole devices across chosen beats");
     set_descriptor(0, make_descriptor(region_a, 1, 0, 0, 4'hF, 16'h8001));
@@ -1536,6 +1656,21 @@ class cse_bench;
     traffic_load = 60;
     wait_cycles(400);
     drain();
+
+    begin_step("every descriptor corrupts every device on all DQs and beats, one device each");
+    set_ctrl(1, 0, 1, 0);
+    reg_write(REG_DESC_STAGE0, descriptor_word0(make_descriptor(8'h31, 1, 0, 0, 4'hF, 16'hFFFF)));
+    for (int round = 0; round < DEVICES; round++) begin
+      for (int n = 0; n < descriptors_built; n++) begin
+        descriptor_t sweep = make_descriptor(8'h31, 1, 0, (n + round) % DEVICES, 4'hF, 16'hFFFF);
+        reg_write(REG_DESC_STAGE1, descriptor_word1(sweep));
+        reg_write(REG_DESC_COMMIT, n);
+      end
+      issue(read_item(8'h31, 18'($urandom), 11'($urandom), {random_data(), random_data()}));
+      issue(read_item(8'h31, 18'($urandom), 11'($urandom), {random_data(), random_data()}));
+      drain();
+    end
+    for (int n = 0; n < descriptors_built; n++) check_descriptor(n);
   endtask
 
   burst_item chain[$];
@@ -1595,6 +1730,31 @@ class cse_bench;
     drain();
     check_entry(region_b);
 
+    begin_step("three or four devices reach the threshold together, with no mark or one mark set");
+    set_ctrl(0, 0, 1, 0);
+    for (int third = 2; third < DEVICES; third++) begin
+      for (int set_mark = 0; set_mark < 2; set_mark++) begin
+        int devices[4];
+        int count = (third < DEVICES - 1 && third % 2 == 0) ? 4 : 3;
+        burst_item crossing = read_item(8'h68, 18'($urandom), 11'($urandom), {random_data(), random_data()});
+        devices[0] = $urandom_range(third - 2, 0);
+        devices[1] = $urandom_range(third - 1, devices[0] + 1);
+        devices[2] = third;
+        devices[3] = $urandom_range(DEVICES - 1, third + 1 < DEVICES ? third + 1 : third);
+        // with one mark set an unmarked device gains no count, so its count already stands at the threshold
+        entry = '0;
+        for (int k = 0; k < count; k++) entry.counts[5*devices[k] +: 5] = set_mark ? 5'd8 : 5'd7;
+        if (set_mark == 1) entry.marks[(third + 3) % DEVICES] = 1;
+        write_entry(8'h68, entry);
+        if (set_mark == 0)
+          for (int k = 0; k < count; k++) crossing.raw[k / 2][80*(2*(k % 2)) + 8*devices[k] +: 8] ^= 8'($urandom_range(255, 1));
+        issue(crossing);
+        drain();
+        check_entry(8'h68);
+      end
+    end
+    set_ctrl(1, 0, 1, 0);
+
     begin_step("one mark, two marks, and a write with three marks keeps the lowest two");
     entry = '0;
     entry.marks = 10'b00_0010_0000;
@@ -1610,6 +1770,8 @@ class cse_bench;
     back_to_back(region_c, 4);
     drain();
     check_entry(region_c);
+
+    set_ctrl(1, 0, 1, 0);
 
     begin_step("lowered threshold marks at the next update");
     reg_write(REG_THRESHOLD, 3);
@@ -1642,11 +1804,57 @@ class cse_bench;
     end
     candidate_deadline = 1 << 30;
     reg_write(REG_MT_CMD, 2);
-    candidate_deadline = cycle + 8;
+    candidate_deadline = cycle + 2;
     wait_cycles(200);
     drain();
     check_entry(region_a);
     check_entry(region_d);
+  endtask
+
+  // Each test uses a fresh region: a burst gives device d corrections in the half-B codewords of pattern P (and a
+  // random half-A set), and the burst right behind it reports in its record whether d was marked. THRESHOLD is
+  // set to the burst's total (the device must be marked) or one above it (it must not).
+  task automatic loop_tests(int above);
+    int region = 0;
+    for (int threshold = 1; threshold <= 9; threshold++) begin
+      reg_write(REG_THRESHOLD, threshold);
+      for (int device = 0; device < DEVICES; device++) begin
+        for (int pattern = 1; pattern < 16; pattern++) begin
+          bit [3:0] hits_a = 4'((device * 7 + pattern * 5) % 16);
+          int total = $countones(hits_a) + $countones(4'(pattern));
+          burst_item first;
+          burst_item second;
+          if (total + above != threshold) continue;
+          while (region == TRAIN_REGION || region == SAFE_REGION) region++;
+          first = read_item(8'(region), 18'($urandom), 11'($urandom), {random_data(), random_data()});
+          second = read_item(8'(region), 18'($urandom), 11'($urandom), {random_data(), random_data()});
+          for (int c = 0; c < CODEWORDS; c++) begin
+            if (hits_a[c]) first.raw[0][80*c + 8*device +: 8] ^= 8'($urandom_range(255, 1));
+            if (pattern[c]) first.raw[1][80*c + 8*device +: 8] ^= 8'($urandom_range(255, 1));
+          end
+          second.raw[0][8*((device + 1) % DEVICES) +: 8] ^= 8'($urandom_range(255, 1));
+          user_requests.push_back(first);
+          user_requests.push_back(second);
+          region++;
+        end
+      end
+      while (user_requests.size() > 0) tick();
+      drain();
+      $display("loop: THRESHOLD %0d done, next region %0d", threshold, region);
+    end
+    $display("loop: %0d regions tested with THRESHOLD %0s the burst's corrections", region, above ? "one above" : "equal to");
+  endtask
+
+  task automatic run_loop();
+    start_block();
+    set_ctrl(0, 0, 1, 0);
+    begin_step("every device with every half-B pattern reaches the threshold, and the next burst is decided under its mark");
+    loop_tests(0);
+    begin_step("core reset to clear the mark table");
+    start_block();
+    set_ctrl(0, 0, 1, 0);
+    begin_step("every device with every half-B pattern ends one below the threshold, and no mark is raised");
+    loop_tests(1);
   endtask
 
   task automatic run_window();
@@ -1787,6 +1995,15 @@ class cse_bench;
     check_line(8'hC6);
     user_gap = 4;
 
+    begin_step("mixed reads and writes outside the window at the largest latencies, none of which collide");
+    traffic_regions = '{region_a, region_b, 8'h05};
+    traffic_rows = '{18'h00000, 18'h00001};
+    traffic_read_percent = 50;
+    traffic_load = 100;
+    wait_cycles(600);
+    drain();
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS after mixed traffic");
+
     begin_step("(b) window base moved from R0 to R1 with a read of R0 in flight");
     line_c = {random_data(), random_data()};
     item = read_item(window_region, {window_row, 1'b0}, 11'h050, line_c);
@@ -1848,6 +2065,9 @@ class cse_bench;
     if (records_dropped == 0) fail("log: no record was dropped with rec_ready low");
     if (value[15:0] != records_dropped) fail($sformatf("LOG_DROPS %0d, records missing %0d", value[15:0], records_dropped));
     if (drop_gaps != 1) fail($sformatf("log: records missing in %0d places, expected one", drop_gaps));
+    reg_write(REG_POISON, model.poison);
+    reg_write(REG_EVENTS, 0);
+    check_drops(records_dropped);
     reg_write(REG_LOG_DROPS, 0);
     check_drops(0);
     reg_expect(REG_LOG_LEVEL, 0, 32'h7F, "LOG_LEVEL after drain");
@@ -1865,6 +2085,112 @@ class cse_bench;
     reg_expect(REG_EVENTS, 1, 32'hFFFF_FFFF, "EVENTS after one collision");
     reg_write(REG_EVENTS, 0);
     reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS after clear");
+
+    // a write that is kept would be checked against the line that the first read stores, and mismatch
+    begin_step("a read whose slot overlaps a scheduled write is kept and the write is dropped");
+    begin
+      int trained_write = wr_latency;
+      int write_edge;
+      burst_item line_read = read_item(window_region, {window_row, 1'b0}, 11'h7F0, {random_data(), random_data()});
+      burst_item late_read = read_item(region_a, row_a, 11'h002, {random_data(), random_data()});
+      command_t early_write = make_command(OP_WRITE, window_region, {window_row, 1'b0}, 11'h7F0, 15'h2345);
+      issue(line_read);
+      drain();
+      reg_write(REG_WR_LATENCY, trained_write + 9);
+      tick();
+      raw_commands.push_back(early_write);
+      write_edge = cycle + 1;
+      while (cycle < write_edge + 9 + trained_write - rd_latency - 1) tick();
+      user_requests.push_back(late_read);
+      while (!late_read.issued) tick();
+      if (late_read.command_edge + rd_latency != write_edge + trained_write + 9)
+        fail($sformatf("bench: read slot %0d, write slot %0d", late_read.command_edge + rd_latency, write_edge + trained_write + 9));
+      drain();
+      reg_write(REG_WR_LATENCY, trained_write);
+      reg_expect(REG_EVENTS, 1, 32'hFFFF_FFFF, "EVENTS after a read displaced a write");
+      reg_write(REG_EVENTS, 0);
+    end
+
+    begin_step("writes placed two slots before to two slots after a scheduled read");
+    for (int offset = -2; offset <= 2; offset++) begin
+      burst_item anchor = read_item(region_a, row_a, 11'h003, {random_data(), random_data()});
+      command_t probe_write = make_command(OP_WRITE, 8'h05, 18'h00000, 11'h000, 15'h0777);
+      int write_edge;
+      issue(anchor);
+      write_edge = anchor.command_edge + rd_latency - wr_latency + offset;
+      while (cycle < write_edge - 1) tick();
+      raw_commands.push_back(probe_write);
+      drain();
+      reg_expect(REG_EVENTS, (offset >= -1 && offset <= 1) ? 1 : 0, 32'hFFFF_FFFF,
+                 $sformatf("EVENTS after a write %0d slots from a read", offset));
+      reg_write(REG_EVENTS, 0);
+    end
+
+    begin_step("reads placed one slot before to one slot after a scheduled write");
+    begin
+      int trained_write = wr_latency;
+      reg_write(REG_WR_LATENCY, trained_write + 9);
+      for (int offset = -2; offset <= 2; offset++) begin
+        burst_item late = read_item(region_a, row_a, 11'h004, {random_data(), random_data()});
+        command_t early = make_command(OP_WRITE, 8'h05, 18'h00000, 11'h000, 15'h0666);
+        int write_edge;
+        tick();
+        raw_commands.push_back(early);
+        write_edge = cycle + 1;
+        while (cycle < write_edge + 9 + trained_write - rd_latency - 1 + offset) tick();
+        user_requests.push_back(late);
+        while (!late.issued) tick();
+        if (late.command_edge + rd_latency != write_edge + trained_write + 9 + offset)
+          fail($sformatf("bench: read slot %0d, write slot %0d", late.command_edge + rd_latency, write_edge + trained_write + 9));
+        drain();
+        reg_expect(REG_EVENTS, (offset >= -1 && offset <= 1) ? 1 : 0, 32'hFFFF_FFFF,
+                   $sformatf("EVENTS after a read %0d slots from a write", offset));
+        reg_write(REG_EVENTS, 0);
+      end
+      reg_write(REG_WR_LATENCY, trained_write);
+    end
+
+    // a read at edge E and a write at E + k overlap for k = 2, 3 and 4 when RD_LATENCY is WR_LATENCY + 3
+    begin_step("a write one to five edges after a read, at every write latency");
+    begin
+      int trained_read = rd_latency;
+      int trained_write = wr_latency;
+      command_t nop = make_command(4'h0, 8'h05, 18'h00000, 11'h000, 15'h0000);
+      for (int latency = 4; latency <= 60; latency++) begin
+        reg_write(REG_WR_LATENCY, latency);
+        reg_write(REG_RD_LATENCY, latency + 3);
+        for (int k = 1; k <= 5; k++) begin
+          raw_commands.push_back(make_command(OP_READ, 8'h05, 18'h00000, 11'h000, 15'h0111));
+          repeat (k - 1) raw_commands.push_back(nop);
+          raw_commands.push_back(make_command(OP_WRITE, 8'h05, 18'h00000, 11'h000, 15'h0222));
+          repeat (8) raw_commands.push_back(nop);
+        end
+        while (raw_commands.size() > 0) tick();
+        wait_cycles(4);
+        reg_expect(REG_EVENTS, 3, 32'hFFFF_FFFF, $sformatf("EVENTS after five read and write pairs at WR_LATENCY %0d", latency));
+        reg_write(REG_EVENTS, 0);
+      end
+      reg_write(REG_WR_LATENCY, trained_write);
+      reg_write(REG_RD_LATENCY, trained_read);
+      wait_cycles(trained_read + 4);
+    end
+
+    begin_step("unmapped addresses, command registers and descriptors beyond the built count read as zero");
+    reg_write(12'h0FF, 32'hFFFF_FFFF);
+    reg_expect(12'h0FF, 0, 32'hFFFF_FFFF, "unmapped 0x0FF");
+    reg_expect(12'hFFF, 0, 32'hFFFF_FFFF, "unmapped 0xFFF");
+    reg_expect(12'h00D, 0, 32'hFFFF_FFFF, "unmapped 0x00D");
+    reg_expect(REG_MT_CMD, 0, 32'hFFFF_FFFF, "MT_CMD");
+    reg_expect(REG_SH_CMD, 0, 32'hFFFF_FFFF, "SH_CMD");
+    reg_expect(REG_DESC_COMMIT, 0, 32'hFFFF_FFFF, "DESC_COMMIT");
+    reg_expect(REG_DESC_BASE + 12'(2*descriptors_built), 0, 32'hFFFF_FFFF, "descriptor beyond the built count");
+    begin
+      int trained_read = rd_latency;
+      reg_write(REG_RD_LATENCY, 2);
+      reg_expect(REG_RD_LATENCY, 2, 32'hFFFF_FFFF, "RD_LATENCY below 4 reads back as written");
+      reg_write(REG_RD_LATENCY, trained_read);
+      reg_expect(REG_RD_LATENCY, trained_read, 32'hFFFF_FFFF, "RD_LATENCY restored");
+    end
   endtask
 
   task automatic probe_reads(int count, bit [6:0] first_column);
@@ -1872,9 +2198,12 @@ class cse_bench;
   endtask
 
   // core reset in the middle of traffic, released a twentieth of a cycle after a core edge
+  bit offered_at_reset = 0;
+
   task automatic core_reset_in_traffic(int low_cycles, bit [6:0] probe_low, bit [6:0] probe_high);
     @(posedge pins.core_clk);
     #(0.3 * period);
+    offered_at_reset = pins.rec_valid;
     pins.core_rst_n = 0;
     in_reset = 1;
     lane_mode[0] = LANE_IGNORE;
@@ -1893,6 +2222,7 @@ class cse_bench;
     #(0.05 * period);
     pins.core_rst_n = 1;
     probe_reads(6, probe_high);
+    ready_forced_low = 0;
     ready_percent = 100;
     @(posedge pins.core_clk);
     in_reset = 0;
@@ -1939,7 +2269,9 @@ class cse_bench;
     ready_percent = 70;
     wait_cycles(300);
 
-    begin_step("core reset in mid-traffic with a register read open across it");
+    begin_step("core reset in mid-traffic with a record offered and a register read open across it");
+    ready_forced_low = 1;
+    wait_cycles(60);
     fork
       begin
         while (pins.core_rst_n) @(pins.core_rst_n);
@@ -1950,6 +2282,7 @@ class cse_bench;
       end
       core_reset_in_traffic(10, 7'h10, 7'h20);
     join
+    if (!offered_at_reset) fail("bench: no record was offered when core reset was asserted");
     wait_cycles(60);
     check_probes(7'h10, 7'h20);
     check_reset_values();
@@ -2127,6 +2460,14 @@ class cse_bench;
     if (categories[1] == 0) fail("descriptors: no read in flight was left uncorrupted");
     commit_bursts.delete();
 
+    begin_step("mixed reads and writes at large latencies, none of which collide");
+    traffic_read_percent = 50;
+    traffic_load = 100;
+    wait_cycles(500);
+    drain();
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS after mixed traffic");
+    traffic_read_percent = 100;
+
     begin_step("a commit beyond the built descriptors changes nothing");
     set_descriptor(31, make_descriptor(region_a, 1, 0, 0, 4'hF, 16'hFFFF));
     set_descriptor(descriptors_built, make_descriptor(region_a, 1, 0, 1, 4'hF, 16'hFFFF));
@@ -2139,6 +2480,20 @@ class cse_bench;
     burst_item item = read_item(region, 18'($urandom), 11'($urandom), {random_data(), random_data()});
     for (int half = 0; half < 2; half++) item.raw[half] = add_symbol_errors(item.raw[half], real_errors);
     for (int i = 0; i < extra_codewords; i++) item.raw[1] = add_symbol_errors(item.raw[1], 1);
+    issue(item);
+  endtask
+
+  // every codeword gets errors on one, both or neither of the marked devices, sometimes with a third device
+  task automatic marked_error_read(bit [7:0] region, int first, int second);
+    burst_item item = read_item(region, 18'($urandom), 11'($urandom), {random_data(), random_data()});
+    for (int half = 0; half < 2; half++) begin
+      for (int c = 0; c < CODEWORDS; c++) begin
+        int pattern = $urandom_range(4, 0);
+        if (pattern == 0 || pattern == 2 || pattern == 4) item.raw[half][80*c + 8*first +: 8] ^= 8'($urandom_range(255, 1));
+        if (pattern == 1 || pattern == 2) item.raw[half][80*c + 8*second +: 8] ^= 8'($urandom_range(255, 1));
+        if (pattern == 4) item.raw[half][80*c + 8*((second + 1) % DEVICES) +: 8] ^= 8'($urandom_range(255, 1));
+      end
+    end
     issue(item);
   endtask
 
@@ -2162,6 +2517,47 @@ class cse_bench;
       end
     end
     drain();
+
+    begin_step("module errors on the two marked devices, every pair that holds device 5 and others");
+    begin
+      int pairs[20][2] = '{'{0, 5}, '{1, 5}, '{2, 5}, '{3, 5}, '{4, 5}, '{5, 6}, '{5, 7}, '{5, 8}, '{5, 9}, '{0, 9},
+                           '{0, 1}, '{1, 2}, '{2, 3}, '{3, 4}, '{4, 6}, '{6, 7}, '{6, 8}, '{6, 9}, '{7, 8}, '{8, 9}};
+      for (int p = 0; p < 20; p++) begin
+        entry = '0;
+        entry.marks = (10'b1 << pairs[p][0]) | (10'b1 << pairs[p][1]);
+        write_entry(region_d, entry);
+        for (int i = 0; i < 3; i++) marked_error_read(region_d, pairs[p][0], pairs[p][1]);
+        drain();
+      end
+      check_entry(region_d);
+    end
+
+    begin_step("random faults injected under zero, one and two marks, with module errors");
+    set_ctrl(1, 0, 1, 0);
+    for (int config_index = 0; config_index < 15; config_index++) begin
+      int marks_set = config_index % 3;
+      int first = $urandom_range(DEVICES - 1, 0);
+      int second = (first + $urandom_range(DEVICES - 1, 1)) % DEVICES;
+      int low = first < second ? first : second;
+      int high = first < second ? second : first;
+
+      // with marks set, the faults mostly fall on the marked devices, which the host can then correct
+      set_descriptor(descriptors_built - 2, make_descriptor(region_d, 1, 0, marks_set > 0 ? first : $urandom_range(DEVICES - 1, 0),
+                                                            4'($urandom_range(15, 1)), 16'($urandom)));
+      set_descriptor(descriptors_built - 1, make_descriptor(region_d, 1, 0, marks_set == 2 ? second : $urandom_range(11, 0),
+                                                            4'($urandom_range(15, 1)), 16'($urandom)));
+      entry = '0;
+      if (marks_set >= 1) entry.marks[first] = 1;
+      if (marks_set == 2) entry.marks[second] = 1;
+      write_entry(region_d, entry);
+      for (int i = 0; i < 4; i++) begin
+        if (marks_set == 2 && i < 2) marked_error_read(region_d, low, high);
+        else module_error_read(region_d, i % 2, 0);
+      end
+      drain();
+    end
+    set_descriptor(descriptors_built - 2, '0);
+    set_descriptor(descriptors_built - 1, '0);
 
     begin_step("module errors with injection and marks");
     set_descriptor(0, make_descriptor(region_a, 1, 0, 6, 4'hF, 16'h00F0));
