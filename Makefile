@@ -14,9 +14,9 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
-# bench and mutants share one build of the bench
+# bench, mutants and coverage share one build of the bench
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 -include flow.mk
 -include flow/route.mk

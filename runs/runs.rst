@@ -82,6 +82,26 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Bench and mutants`_
+   * - bench-2
+     - c104c97
+     - RTL bench, 11 of 11 runs pass; mutants 29 of 30 and 20 of 20
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+   * - coverage-1
+     - c104c97
+     - RTL coverage, 98.0% of lines and 95.8% of branches
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
