@@ -30,9 +30,9 @@ is given there.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 50,000 (limit 100,000) | 53,741 at first synthesis (16 descriptors), 50,024 with FAULT_DESCRIPTORS = 10 | synth-16, synth-10 |
-| Throughput | 1000 half-bursts per 1000 cycles | 1000 | bench-1, workload |
-| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | bench-1, drift |
-| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | bench-1, drift |
+| Throughput | 1000 half-bursts per 1000 cycles | 1000 | bench-2, workload |
+| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | bench-2, drift |
+| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | bench-2, drift |
 | Setup at SS, placed | within 50 ps of the period | -48.1 ps (core_clk), tx lanes -7.0 and -7.2 ps, ideal clocks | place-2 |
 | Hold at SS and FF | met | not judged yet (ideal clocks at placement) | |
 | Transmit pins | within ±40 ps of tx_clk, both corners | estimate at placement only | place-2 |
@@ -42,8 +42,8 @@ is given there.
 | SLVT share | 28% of cells at most | 1.3% placed | place-2 |
 | Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed | place-2 |
 | Static IR drop | 3% per rail | not run yet | |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants-1 |
-| Coverage | 90% of lines and branches | not run yet | |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-2 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | coverage-1 |
 
 ## Tools
 
@@ -58,8 +58,8 @@ design off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 
-- `signoff run signoff/cse.toml --only lock,design,bench,mutants`, the bench on
-  the RTL and the mutant check;
+- `signoff run signoff/cse.toml --only lock,design,bench,mutants,coverage`, the
+  bench on the RTL, the mutant check and coverage;
 - `make flow-ci`, which synthesises, floorplans and places the block from a
   clean build (failing on an unconstrained endpoint, a constraint that matches
   nothing, an illegal macro or an unconnected supply), checks the placed design
@@ -97,9 +97,8 @@ end. `build/` holds every result and is rebuilt from the committed files.
   violation.
 - core_clk has 1.9 ps of margin to the placement target, on paths inside
   predictor slice 0 from the held marks to the P3 class register.
-- Five surviving mutants (four in the whole-design draw, one in control logic)
-  still need better tests.
-- The multicycle exceptions between core_clk and the forwarded clocks need a
-  testbench assertion that data and clock leave on the same edge.
-- Coverage, the per-lane pin table, clock tree measurements and IR drop have not
-  been run.
+- One surviving mutant (it bypasses lane 0's reset synchroniser, which only
+  moves the lane's start and which training absorbs) has no test at the ports
+  yet.
+- The per-lane pin table, clock tree measurements and IR drop have not been
+  run.
