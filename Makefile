@@ -27,5 +27,15 @@ function:
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 function flow-ci
 
+# The whole level to GDS, then the sign-off command and the project's own
+# checks on the final database. Every step runs, and any failure fails the target.
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/cse || status=1; \
+	OUT=$(CHECKS_DIR)/scan_shift_final scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || status=1; \
+	DATABASE=$(FLOW_DIR)/6_final.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck clock-report || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/signoff build/flow

@@ -102,6 +102,37 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Bench and mutants`_
+   * - cts-1
+     - a3d5cf3 with the back-end scripts
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not kept
+     - not kept
+     - not kept
+     - `-`
+     - `-`
+     - not kept
+     - `First clock tree and global route (trial)`_
+   * - cts-2
+     - a3d5cf3 with the back-end scripts
+     - clock tree and repair
+     - -33.1 (core_clk)
+     - -2,415
+     - -5.4 (tx, SS)
+     - `-`
+     - `-`
+     - `-`
+     - `First clock tree and global route (trial)`_
+   * - grt-2
+     - a3d5cf3 with the back-end scripts
+     - global route and repair
+     - -18.6 (tx)
+     - not kept
+     - -7.5 (tx, SS)
+     - 0
+     - `-`
+     - 9,759
+     - `First clock tree and global route (trial)`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
+.. _First clock tree and global route (trial): backend_trial.rst

@@ -1,0 +1,279 @@
+source flow/load.tcl
+source flow/corners.tcl
+source flow/cse/clock.tcl
+read_corner_views {SS FF}
+read_db $out/3_place.odb
+read_constraints
+wire_rc
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# The tree is built from LVT cells only.
+set_dont_use [concat $dont_use *_ASAP7_75t_SL]
+
+proc centroid {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    set count [llength $insts]
+    list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]
+}
+
+proc pin_location {port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
+proc microns {point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value $point {expr {double($value) / $dbu}}
+}
+
+# the flops behind a port, through its buffers and gates
+proc launch_flops {net} {
+    set found {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend found $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend waiting [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Loads are split by height into groups of about equal size, each with a
+# buffer at its centre, since the lanes run along the west edge.
+proc fan_out {net pins groups cell prefix} {
+    set rows [lsort -integer -index 1 [lmap pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        list $pin [lindex [$inst getLocation] 1] $inst
+    }]]
+    set size [expr {double([llength $rows]) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $rows [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+        insert_buffer -net $net -buffer_cell $cell -load_pins [lmap row $part {lindex $row 0}] \
+            -location [microns [centroid [lmap row $part {lindex $row 2}]]] \
+            -buffer_name ${prefix}_$group -net_name ${prefix}_${group}_clk
+    }
+}
+
+# read lanes
+# Each lane gets a shallow tree of its own. One buffer for each device's
+# capture flops, the FIFO clock gates and the other flops hang on a root
+# buffer at the centre of its loads. The gates are upsized, and four
+# buffers behind each gate drive its entry.
+foreach lane {0 1} {
+    set port_net [[[$block findBTerm rx_clk$lane] getNet] getName]
+    set capture [get_pins "u_rx_lane$lane.rise_capture*/CLK u_rx_lane$lane.fall_capture*/CLK"]
+    if {[llength $capture] != 160} {
+        stop "lane $lane: [llength $capture] capture flops, not 160"
+    }
+    fan_out $port_net $capture 5 $rx_capture_buffer rx_capture_buffer$lane
+    set loads [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
+    fan_out $port_net $loads 1 $rx_root_buffer rx_root_buffer$lane
+    foreach gate [get_cells u_rx_lane$lane.u_fifo.g_entry*.u_gate.u_icg] {
+        [sta::sta_to_db_inst $gate] swapMaster [$db findMaster $rx_gate]
+        set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+        set loads [get_pins -of_objects $gated -filter "direction == input"]
+        fan_out [get_full_name $gated] $loads 4 $rx_entry_buffer [get_full_name $gate]_buffer
+    }
+}
+
+# The lane clocks are removed for the tree builder, so that it leaves their
+# nets as built above. The constraints are read again after the tree.
+delete_clock [get_clocks {rx_clk0 rx_clk1}]
+
+# macros off the tree
+# The builder would put the SRAMs on a tree of their own, clocked well
+# before the flops around them. They are joined to the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend macro_clocks $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# core_clk and cfg_clk
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+# macros on the register tree
+# Each macro gets a buffer of its own at its clock pins, fed two levels
+# above the nearest leaf, since its clock pins load the buffer far more
+# than a leaf's flops do.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+if {![llength $leaves]} {
+    stop "no leaf buffers found on the core_clk register tree"
+}
+set macro_pins {}
+foreach iterm $macro_clocks {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $macro_pins {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_clock_buffer]
+    $buffer setLocation [expr {$x - 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set feed [[[[[$best findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+    [$buffer findITerm A] connect [$feed getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    puts [format "macro %s fed beside %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# transmit lanes
+# The flops that launch a lane's data and forwarded clock hang on one lane
+# buffer, the last that their clock paths share, through one buffer for each
+# device. The lane buffer is fed three levels above the leaf that held most
+# of them, since the falling flops see the slower falling edge of the tree.
+foreach lane {0 1} {
+    set launch {}
+    foreach port [get_ports "tx_data$lane\[*\] tx_clk$lane"] {
+        foreach flop [launch_flops [[sta::sta_to_db_port $port] getNet]] {
+            lappend launch [$flop findITerm CLK]
+        }
+    }
+    set launch [lsort -unique $launch]
+    if {[llength $launch] != 162} {
+        stop "lane $lane: [llength $launch] launch flops, not 162"
+    }
+    set count {}
+    foreach iterm $launch {
+        dict incr count [[$iterm getNet] getName]
+    }
+    set feed [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
+    foreach level {leaf parent grandparent} {
+        set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    }
+
+    set buffer [odb::dbInst_create $block [$db findMaster $lane_buffer] tx_lane_buffer$lane]
+    lassign [pin_location tx_clk$lane] pin_x pin_y
+    $buffer setLocation [expr {$pin_x + 4 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set lane_net [odb::dbNet_create $block tx_lane_clk$lane]
+    $lane_net setSigType CLOCK
+    [$buffer findITerm Y] connect $lane_net
+    foreach iterm $launch {
+        $iterm disconnect
+        $iterm connect $lane_net
+    }
+    set loads [get_pins -of_objects [get_nets tx_lane_clk$lane] -filter "direction == input"]
+    fan_out tx_lane_clk$lane $loads 5 $device_buffer tx_device_buffer$lane
+
+    # Each launch flop also feeds the lane's next values and the scan chain,
+    # on a net that repair may not touch. A buffer takes those loads, so
+    # that hold repair can reach the scan path and the flop sees only its XOR.
+    foreach iterm $launch {
+        set flop [$iterm getInst]
+        set output [[$flop findITerm QN] getNet]
+        set others {}
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && ![string match XOR* [[[$load getInst] getMaster] getName]]} {
+                lappend others [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        if {![llength $others]} {
+            continue
+        }
+        $output setDoNotTouch 0
+        insert_buffer -net [$output getName] -buffer_cell $feedback_buffer -load_pins $others \
+            -location [microns [$flop getLocation]] -buffer_name [$flop getName]_fanout
+        $output setDoNotTouch 1
+    }
+}
+
+# Leaves left without a load are removed.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
+        puts "removing [$inst getName], which drives nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+global_connect
+
+# constraints on the built tree
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+file mkdir $out/reports
+set report $out/reports/4_cts
+report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.pre_repair_setup.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair at SS and FF
+# The transmit lanes are judged one corner at a time, since with both corners
+# loaded the latency of a forwarded clock mixes them. Repair leaves their pins
+# out, and the cells from the lane buffer to the pins stay as they are.
+set_false_path -to [get_ports {tx_data0[*] tx_data1[*]}]
+set_dont_use $dont_use
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+    stop "placement is not legal after the tree: $message"
+}
+global_connect
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $out/4_cts.odb
