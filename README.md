@@ -22,8 +22,9 @@ table macros in the middle, log macro north, lanes on the west edge.
 
 ## Status
 
-The design is not signed off. It has been taken through placement, and the
-clock tree, routing and the full sign-off run are the open work. The figures
+The design is not signed off. It has been placed, and a trial clock tree and
+global route have run on that placement. Detailed routing, GDS and the full
+sign-off run are the open work. The figures
 below come from the runs listed in `runs/runs.rst`, and the commit of each run
 is given there.
 
@@ -34,11 +35,11 @@ is given there.
 | Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | bench-2, drift |
 | rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | bench-2, drift |
 | Setup at SS, placed | within 50 ps of the period | -48.1 ps (core_clk), tx lanes -7.0 and -7.2 ps, ideal clocks | place-2 |
-| Hold at SS and FF | met | not judged yet (ideal clocks at placement) | |
-| Transmit pins | within ±40 ps of tx_clk, both corners | estimate at placement only | place-2 |
+| Hold at SS and FF | met | after global route: transmit lanes -7.5 ps (SS), +9.0 ps worst at FF | grt-2 |
+| Transmit pins | within ±40 ps of tx_clk, both corners | after global route: setup -18.6 ps (SS), -7.8 ps (FF) | grt-2 |
 | Read lanes | valid 170 ps either side of each rx_clk edge | +43.8 and +56.4 ps setup at placement, ideal clocks | place-2 |
-| core_clk tree | insertion 350 ps, skew 80 ps at most | not built yet | |
-| rx_clk trees | insertion 150 ps, skew 30 ps at most | not built yet | |
+| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 359.5 ps and 69.6 ps, FF 218 ps and 36.7 ps | cts-2 |
+| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 166.3 and 175.2 ps, skew 10.4 and 11.2 ps; FF within | cts-2 |
 | SLVT share | 28% of cells at most | 1.3% placed | place-2 |
 | Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed | place-2 |
 | Static IR drop | 3% per rail | not run yet | |
@@ -89,16 +90,20 @@ end. `build/` holds every result and is rebuilt from the committed files.
 
 ## Open items
 
-- Clock trees, timing repair after the tree, routing, fill and GDS, and the full
-  sign-off run in both modes.
-- The transmit-lane window at sign-off. At placement the sum of setup and hold
-  slack on each edge is close to zero, so the derate below each lane's last
-  common clock buffer after the tree is expected to leave a few picoseconds of
-  violation.
-- core_clk has 1.9 ps of margin to the placement target, on paths inside
-  predictor slice 0 from the held marks to the P3 class register.
+- Detailed routing, fill, GDS, the ECO stage and the full sign-off run in both
+  modes (`make signoff`) have not run to completion.
+- The transmit-lane window. After global route the sum of setup and hold slack
+  on the worst edge is -21 ps at SS, so moving the clock cannot close it. The
+  rising and falling delays of the launch flop's output and of the XOR differ
+  by about 35 ps at SS.
+- Clock insertion at SS: core_clk 359.5 ps against 350, rx_clk0 166.3 ps and
+  rx_clk1 175.2 ps against 150. The latest rx_clk sinks are the FIFO entries,
+  which are spread over 65 um.
+- Constraints: in functional mode the paths from scan_in to each chain's first
+  flop are timed at 1 GHz, and in shift mode the 1 ns bound from cfg_rst_n
+  reaches cfg_ack through the test-mode reset bypass.
+- Synthesis merges each transmit lane's rising clock flop with its helper flop.
 - One surviving mutant (it bypasses lane 0's reset synchroniser, which only
   moves the lane's start and which training absorbs) has no test at the ports
   yet.
-- The per-lane pin table, clock tree measurements and IR drop have not been
-  run.
+- The per-lane pin table and IR drop have not been run.
