@@ -70,7 +70,13 @@ the points not reached are the latency registers' floor of 4, the register
 bridge's withdrawn request, the drop counter's saturation and the event
 counter's queue overflow, which cannot fire.
 
+Run gatesim-1 (signoff's gatesim check, commit c104c97) ran all eleven runs on
+the synthesized netlist of commit a3d5cf3, whose RTL is unchanged, from three
+random starts and from all ones, and every run passed. The final netlist does
+not exist yet, so that half of the check failed for want of its file.
+
 Known gaps of the bench: queue overflow and the saturation of EVENTS and
 LOG_DROPS are not exercised, trim 2 is never reached in the phases run, latency
 is measured in zero-delay simulation without insertion or output delays, scan
-and test_mode are not driven, and gate-level simulation has not been run.
+and test_mode are not driven, and gate-level simulation has run on the
+synthesized netlist only.

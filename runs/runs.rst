@@ -102,6 +102,16 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Bench and mutants`_
+   * - gatesim-1
+     - c104c97 (netlist of a3d5cf3, same RTL)
+     - synthesized netlist, 11 of 11 runs pass from three random starts and all ones
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
    * - cts-1
      - a3d5cf3 with the back-end scripts
      - clock tree, stopped in hold repair (RSZ-0060)

@@ -45,6 +45,7 @@ is given there.
 | Static IR drop | 3% per rail | not run yet | |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-2 |
 | Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | coverage-1 |
+| Gate-level simulation | every run from random starts and all ones | synthesized netlist: 11 of 11 runs pass from three random starts and all ones; final netlist not yet | gatesim-1 |
 
 ## Tools
 
