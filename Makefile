@@ -21,6 +21,7 @@ function:
 -include flow.mk
 -include flow/route.mk
 -include checks.mk
+-include lanes.mk
 
 # The function checks and the flow through placement use separate tools, so
 # they run side by side.
@@ -34,7 +35,7 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cse || status=1; \
 	OUT=$(CHECKS_DIR)/scan_shift_final scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || status=1; \
 	DATABASE=$(FLOW_DIR)/6_final.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck clock-report || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck clock-report lane-table || status=1; \
 	exit $$status
 
 clean:

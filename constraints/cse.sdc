@@ -136,6 +136,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$outside -min 0 [get_ports scan_out\[$chain\]]
 }
 
+# scan inputs in operation
+# scan_en is held low in operation, so every scan flop selects its functional
+# input and no chain head captures scan_in. Its paths therefore take the ten
+# periods of the shift rate, as in shift mode. The scan shift check proves
+# this on the netlist: captures with scan_in held high and held low leave the
+# same state in every chain.
+if {$mode eq "func"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_in*]
+    set_multicycle_path 9 -hold -from [get_ports scan_in*]
+}
+
 # lanes in scan shift
 # The tester drives and strobes the lane pins at the shift rate, as it does
 # the scan pins, so in shift mode they take the scan ports' 400 ps from the
@@ -166,5 +177,12 @@ foreach clock {rx_clk0 rx_clk1 cfg_clk} {
 # Both resets are asserted asynchronously and released through synchronisers,
 # so they are bounded like a crossing and have no hold requirement.
 set resets [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+if {$mode eq "func"} {
+    set_max_delay 1000 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+} else {
+    # The tester holds both resets released while it shifts, so that the
+    # chains keep their contents. With test_mode high they would otherwise
+    # reach every flop and the outputs behind it without a synchroniser.
+    set_case_analysis 1 $resets
+}

@@ -5,7 +5,7 @@ read_corner_views {SS FF}
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $dont_use
+use_repair_cells
 set block [ord::get_db_block]
 file mkdir $out/reports
 set report $out/reports/7_eco

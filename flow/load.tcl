@@ -48,3 +48,11 @@ proc wire_rc {} {
     global platform
     source $platform/setRC.tcl
 }
+
+# Repair takes the delay cells, which the fractional-drive pattern bars, since
+# hold repair needs far fewer of them than of buffers.
+proc use_repair_cells {} {
+    global dont_use
+    set_dont_use $dont_use
+    unset_dont_use [get_lib_cells */HB*]
+}

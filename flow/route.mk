@@ -28,7 +28,10 @@ $(FLOW_LIB)/views_ff.done:
 	touch $@
 
 ROUTE_VIEWS := $(FLOW_LIB)/views.done $(FLOW_LIB)/views_ff.done
-ROUTE_RUN = FLOW_DIR=$(FLOW_DIR) $(OPENROAD)
+# The stages after placement run at eight threads, pinned so that a run
+# repeats exactly. Detailed routing then peaks near 30 GB.
+ROUTE_THREADS := 8
+ROUTE_RUN = FLOW_DIR=$(FLOW_DIR) openroad -threads $(ROUTE_THREADS) -no_splash -exit
 
 $(FLOW_DIR)/4_cts.odb: $(call flow_inputs,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_COMMON)) $(ROUTE_VIEWS)
 	$(ROUTE_RUN) flow/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -30 $(FLOW_DIR)/4_cts.log; rm -f $@; exit 1; }

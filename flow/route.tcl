@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 wire_rc
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
+use_repair_cells
 file mkdir $out/reports
 set report $out/reports/5_route
 

@@ -2,10 +2,14 @@ include = "signoff/cse.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database that is judged; an earlier stage serves for the logic checks
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,25 @@
+LANE_TABLE = runs/lane_pins.rst
+LANE_LOGS = $(FLOW_DIR)/lanes
+
+.PHONY: lane-table lane-table-bad
+
+# pin slack and skew of every lane on the final database, one corner a session
+lane-table: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
+	@mkdir -p $(LANE_LOGS)
+	for corner in SS FF; do \
+	  CORNER=$$corner DATABASE=$< SPEF=$(FLOW_DIR)/6_final.spef $(ROUTE_RUN) scripts/lane_table.tcl > $(LANE_LOGS)/$$corner.log 2>&1 \
+	    || { tail -12 $(LANE_LOGS)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/lane_table.py $(LANE_TABLE) $(LANE_LOGS)/SS.log $(LANE_LOGS)/FF.log
+
+# The merge must refuse a corner that has lost a lane, and the measurement a
+# SPEF that is not there.
+lane-table-bad: lane-table
+	rm -f $(LANE_LOGS)/lane_missing.rst $(LANE_LOGS)/absent.spef
+	python3 scripts/lane_table.py $(LANE_LOGS)/lane_missing.rst $(LANE_LOGS)/SS.log tests/cases/lane_table_FF_lane_missing.txt \
+	  > $(LANE_LOGS)/lane_missing.log 2>&1; test $$? -eq 1
+	grep -m 1 "misses tx lane 1 device 5" $(LANE_LOGS)/lane_missing.log
+	test ! -e $(LANE_LOGS)/lane_missing.rst
+	CORNER=SS DATABASE=$(FLOW_DIR)/6_final.odb SPEF=$(LANE_LOGS)/absent.spef $(ROUTE_RUN) scripts/lane_table.tcl \
+	  > $(LANE_LOGS)/spef_missing.log 2>&1; test $$? -eq 1
+	grep -m 1 "lane table: no SPEF at" $(LANE_LOGS)/spef_missing.log
