@@ -23,6 +23,12 @@ scan-shift-bad: scan-shift
 	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_no_enable.v se
 	OUT=$(CHECKS_DIR)/scan_no_enable scripts/scan_shift.sh $(CHECKS_DIR)/scan_no_enable.v > $(CHECKS_DIR)/scan_no_enable.log; test $$? -eq 1
 	grep -m 1 "^scan_shift: FAIL 1 chains" $(CHECKS_DIR)/scan_no_enable.log
+	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_head_enable.v head 0
+	OUT=$(CHECKS_DIR)/scan_head_enable scripts/scan_shift.sh $(CHECKS_DIR)/scan_head_enable.v > $(CHECKS_DIR)/scan_head_enable.log; test $$? -eq 1
+	grep -m 1 "^scan_shift: scan_in reaches chain 0 bit 0 " $(CHECKS_DIR)/scan_head_enable.log
+	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_fanout.v fanout 6
+	OUT=$(CHECKS_DIR)/scan_fanout scripts/scan_shift.sh $(CHECKS_DIR)/scan_fanout.v > $(CHECKS_DIR)/scan_fanout.log; test $$? -eq 1
+	grep -m 1 "^scan_shift: scan_in\[6\] drives .* besides the SI of its chain head" $(CHECKS_DIR)/scan_fanout.log
 
 reset-xcheck-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -688,6 +688,15 @@ by set_max_delay of 1.0 ns with no hold check. A FIFO entry is read at least 1.5
 cycles after it is written, so the bound leaves half a cycle for skew between
 the domains.
 
+The two resets are bounded in the same way in functional mode. In shift mode
+the tester holds them released, and the constraints set them to 1 by case
+analysis, because with test_mode high they would reach the flops and the
+outputs behind them without a synchroniser. scan_in is read only in shift mode.
+In functional mode scan_en is low, so no chain head captures it, and its paths
+are given the ten periods of the shift rate. The scan shift check shows this on
+the netlist: functional captures with scan_in held high and held low leave the
+same state in every chain.
+
 Power
 =====
 

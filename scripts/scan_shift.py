@@ -12,6 +12,9 @@ PERIOD_NS = 10
 DRIVE_NS = 2
 SAMPLE_NS = 9
 COMPARED_BITS = 64
+CAPTURE_CYCLES = 4
+RESUME_NS = 7
+REPORTED_DIFFERENCES = 10
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L"}
 KIT_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -249,7 +252,38 @@ def cell_library(netlist, kit_dir, model_files, path):
         raise CheckError(f"no model for {len(missing)} cells: {missing[:5]}")
 
 
-def testbench(netlist, chains, clocks, cycles, path):
+def scan_in_loads(netlist, chains):
+    # anything but the chain head's SI that a scan input drives
+    extra = []
+    for chain, (order, _, _) in enumerate(chains):
+        pending = [netlist.canonical(f"scan_in[{chain}]")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in netlist.port_bits and net != f"scan_in[{chain}]":
+                extra.append((chain, f"port {net}"))
+            for name, pin in netlist.loads.get(net, []):
+                master = netlist.master(name)
+                if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
+                    pending.append(netlist.pin(name, "Y"))
+                elif not (name == order[0] and pin == "SI"):
+                    extra.append((chain, f"{name}/{pin}"))
+    return extra
+
+
+def read_unload(path, cycles):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    if len(lines) != cycles or any(len(line) != CHAINS for line in lines):
+        raise CheckError(f"{path} holds {len(lines)} unload lines, expected {cycles} of {CHAINS} bits")
+    # scan_out[chain] is the last character
+    return [[line[CHAINS - 1 - chain] for line in lines] for chain in range(CHAINS)]
+
+
+def testbench(netlist, chains, clocks, cycles, unload_cycles, path):
     lines = ["`timescale 1ns/10ps", "", "module scan_shift_tb;", ""]
     connections = []
     clock_ports = sorted(set(clocks))
@@ -271,11 +305,23 @@ def testbench(netlist, chains, clocks, cycles, path):
     lines += ["", f"  reg [{cycles - 1}:0] pattern [0:{CHAINS - 1}];",
               f"  integer lag [0:{CHAINS - 1}];", f"  reg invert [0:{CHAINS - 1}];",
               f"  integer errors [0:{CHAINS - 1}];", f"  integer compared [0:{CHAINS - 1}];",
-              "  integer cycle;", "  integer chain;", "  integer failed;", "  reg expected;", "",
-              "  initial begin"]
+              "  integer cycle;", "  integer chain;", "  integer failed;", "  reg expected;",
+              "  reg capture_value;", "  reg [8*512-1:0] unload_path;", "  integer unload_file;", "",
+              "  initial begin",
+              '    if (!$value$plusargs("capture_value=%d", capture_value) || !$value$plusargs("unload=%s", unload_path)) begin',
+              '      $display("scan_shift: FAIL no +capture_value or +unload given");',
+              "      $finish;",
+              "    end",
+              "    unload_file = $fopen(unload_path, \"w\");",
+              "    if (unload_file == 0) begin",
+              '      $display("scan_shift: FAIL cannot write %0s", unload_path);',
+              "      $finish;",
+              "    end"]
     generator = random.Random(7)
+    patterns = []
     for chain, (order, inversion, lag) in enumerate(chains):
         bits = "".join(generator.choice("01") for _ in range(cycles))
+        patterns.append(bits)
         lines += [f"    pattern[{chain}] = {cycles}'b{bits};",
                   f"    lag[{chain}] = {lag};",
                   f"    invert[{chain}] = {inversion};",
@@ -306,6 +352,26 @@ def testbench(netlist, chains, clocks, cycles, path):
         "    end",
         '    if (failed == 0) $display("scan_shift: PASS");',
         '    else $display("scan_shift: FAIL %0d chains", failed);',
+    ]
+    # functional capture on every clock, then unload
+    # Shifting resumes after the last falling edge of the capture, so the
+    # falling-edge heads keep their captured bits for the unload.
+    lines += [
+        f"    #{DRIVE_NS};",
+        "    scan_en = 0;",
+        "    test_mode = 0;",
+        f"    scan_in = {{{CHAINS}{{capture_value}}}};",
+        f"    #{CAPTURE_CYCLES * PERIOD_NS + RESUME_NS - DRIVE_NS};",
+        "    scan_en = 1;",
+        "    test_mode = 1;",
+        "    scan_in = 0;",
+        f"    #{SAMPLE_NS - RESUME_NS};",
+        f"    for (cycle = 0; cycle < {unload_cycles}; cycle = cycle + 1) begin",
+        '      $fdisplay(unload_file, "%b", scan_out);',
+        f"      #{PERIOD_NS};",
+        "    end",
+        "    $fclose(unload_file);",
+        '    $display("scan_shift: unloaded %0d cycles", cycle);',
         "    $finish;",
         "  end",
         "",
@@ -313,6 +379,7 @@ def testbench(netlist, chains, clocks, cycles, path):
     ]
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
+    return patterns
 
 
 def main():
@@ -355,14 +422,25 @@ def main():
     if loose:
         raise CheckError(f"{len(loose)} scan flops are on no chain, for example {loose[:3]}")
 
-    # simulation
+    # The simulation sees only what scan_in leaves in the chains, so a load
+    # outside them (a macro or output pin) is caught here.
+    extra_loads = scan_in_loads(netlist, chains)
+    for chain, load in extra_loads[:REPORTED_DIFFERENCES]:
+        load = load.lstrip("\\")
+        print(f"scan_shift: scan_in[{chain}] drives {load} besides the SI of its chain head")
+    if extra_loads:
+        print(f"scan_shift: capture FAIL, {len(extra_loads)} loads on scan_in besides the chain heads")
+        return 1
+
+    # simulation, twice, with scan_in high and then low during the capture
     cycles = max(lag for _, _, lag in chains) + COMPARED_BITS
+    unload_cycles = max(len(order) for order, _, _ in chains)
     os.makedirs(args.out, exist_ok=True)
     library = os.path.join(args.out, "cells.v")
     bench = os.path.join(args.out, "scan_shift_tb.v")
     build = os.path.join(args.out, "scan_shift.vvp")
     cell_library(netlist, kit_dir, args.models, library)
-    testbench(netlist, chains, clocks, cycles, bench)
+    patterns = testbench(netlist, chains, clocks, cycles, unload_cycles, bench)
     compile_log = os.path.join(args.out, "compile.log")
     with open(compile_log, "w") as log:
         result = subprocess.run(["iverilog", "-o", build, "-s", "scan_shift_tb", bench, args.netlist, library]
@@ -370,21 +448,79 @@ def main():
     if result.returncode != 0:
         raise CheckError(f"iverilog could not build the simulation, see {compile_log}")
     print(f"scan_shift: built in {time.time() - started:.0f} s, shifting {cycles} cycles")
-    sim_log = os.path.join(args.out, "sim.log")
+    print(f"scan_shift: then {CAPTURE_CYCLES} capture cycles with scan_en low, scan_in high in one run "
+          f"and low in the other, and {unload_cycles} cycles to unload")
+
+    # The two runs go side by side, so that the check takes about as long as one.
+    runs = []
+    deadline = time.time() + args.timeout
     try:
-        with open(sim_log, "w") as log:
-            result = subprocess.run(["vvp", "-n", build], stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
+        for value, log_name, unload_name in ((1, "sim.log", "unload_high.txt"), (0, "sim_low.log", "unload_low.txt")):
+            log_path = os.path.join(args.out, log_name)
+            unload = os.path.join(args.out, unload_name)
+            if os.path.exists(unload):
+                os.remove(unload)
+            with open(log_path, "w") as log:
+                process = subprocess.Popen(["vvp", "-n", build, f"+capture_value={value}", f"+unload={unload}"],
+                                           stdout=log, stderr=subprocess.STDOUT)
+            runs.append((process, log_path, unload))
+        for process, _, _ in runs:
+            process.wait(timeout=max(1, deadline - time.time()))
     except subprocess.TimeoutExpired:
         raise CheckError(f"simulation timed out after {args.timeout} s")
+    finally:
+        for process, _, _ in runs:
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+
+    sim_log = runs[0][1]
     with open(sim_log) as log:
         report = [line.rstrip() for line in log if line.startswith("scan_shift:")]
-    for line in report:
+    shift_report = [line for line in report if not line.startswith("scan_shift: unloaded")]
+    for line in shift_report:
         print(line)
+    for process, _, _ in runs:
+        if process.returncode != 0:
+            raise CheckError(f"vvp exited with {process.returncode}")
+    shift_passed = bool(shift_report) and shift_report[-1] == "scan_shift: PASS"
+
+    # unloaded state after the capture, bit 0 next to scan_in
+    high = read_unload(runs[0][2], unload_cycles)
+    low = read_unload(runs[1][2], unload_cycles)
+    differences = []
+    unknown = 0
+    changed = 0
+    total = 0
+    for chain, (order, inversion, lag) in enumerate(chains):
+        for sample in range(len(order)):
+            bit = len(order) - 1 - sample
+            total += 1
+
+            # What an unload without capture would give. A falling-edge head
+            # flop holds the same bit as the flop after it.
+            falling = netlist.master(order[bit]).startswith("SDFL") ^ netlist.clock_source(order[bit])[1]
+            loaded = int(patterns[chain][lag - 1 - sample + falling]) ^ inversion
+            changed += high[chain][sample] != str(loaded)
+
+            if high[chain][sample] != low[chain][sample]:
+                differences.append((chain, bit, order[bit], high[chain][sample], low[chain][sample]))
+            elif high[chain][sample] not in "01":
+                unknown += 1
+    differences.sort()
+    for chain, bit, name, high_value, low_value in differences[:REPORTED_DIFFERENCES]:
+        name = name.lstrip("\\")
+        print(f"scan_shift: scan_in reaches chain {chain} bit {bit} ({name}) with scan_en low, "
+              f"unloaded {high_value} after scan_in high and {low_value} after low")
+    if changed == 0:
+        raise CheckError("the capture changed no unloaded bit, so it shows nothing")
+    if differences:
+        print(f"scan_shift: capture FAIL, {len(differences)} of {total} bits differ with scan_in high and low")
+    else:
+        print(f"scan_shift: capture PASS, {total} bits alike with scan_in high and low, "
+              f"{changed} changed by the capture, {unknown} unknown")
     print(f"scan_shift: done in {time.time() - started:.0f} s")
-    if result.returncode != 0:
-        raise CheckError(f"vvp exited with {result.returncode}")
-    if not report or report[-1] != "scan_shift: PASS":
+    if not shift_passed or differences:
         return 1
     return 0
 

@@ -81,3 +81,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]"]
+reason = "column bits 3 to 0 select a beat inside the burst, which the block does not use"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_lane0.lane_enable", "u_rx_lane1.lane_enable"]
+modes = ["func"]
+reason = "the lane restart bit drives only the asynchronous reset of its lane's synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane0.u_fifo.u_write_sync.d", "u_rx_lane1.u_fifo.u_write_sync.d"]
+gated_by = ["u_rx_lane0.read_enable", "u_rx_lane1.read_enable"]
+reason = "Gray write pointers of the lane FIFOs, two stages, cleared while the lane's read side is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_level", "u_cfg_bridge.answer_level"]
+reason = "handshake levels of the register bridge, two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane0.u_fifo.entries", "u_rx_lane1.u_fifo.entries"]
+reason = "FIFO words, read only from entries that the synchronised write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_addr", "u_cfg_bridge.hold_wdata", "u_cfg_bridge.hold_write", "u_cfg_bridge.answer_data"]
+reason = "bridge requests and answers, held stable while their handshake level crosses"
