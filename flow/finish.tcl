@@ -8,6 +8,36 @@ read_constraints func 0
 file mkdir $out/reports
 set report $out/reports/6_final
 
+# names
+# Buffers named after a flat instance by insert_buffer lose the escapes on
+# their brackets, and the SPEF reader then finds neither them nor their
+# nets. They get the escaped form that every other flat name has, while the
+# nets of bus ports keep their plain bit names.
+proc escaped {name} {
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    return $name
+}
+set block [ord::get_db_block]
+set objects [$block getInsts]
+foreach net [$block getNets] {
+    if {![llength [$net getBTerms]]} {
+        lappend objects $net
+    }
+}
+set renamed 0
+foreach object $objects {
+    set name [$object getName]
+    set fixed [escaped $name]
+    if {$fixed ne $name} {
+        if {![$object rename $fixed]} {
+            stop "cannot rename $name to $fixed"
+        }
+        incr renamed
+    }
+}
+puts "names: $renamed instances and nets given escaped brackets"
+
 # fill
 # Plain fillers only, since decap cells placed after routing can break the
 # spacing to the wires above them.
@@ -42,10 +72,6 @@ foreach corner {SS FF} {
     set setup [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack] 0] slack]]
     set hold [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack] 0] slack]]
     puts $summary [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner $setup $hold]
-    foreach delay {max min} {
-        tee -variable groups -quiet {report_checks -corner $corner -path_delay $delay -format slack_only}
-        puts $summary "$corner $delay slack by group\n$groups"
-    }
 }
 puts $summary [format "total negative setup slack %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]

@@ -1,6 +1,6 @@
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/cse/clock.tcl
 
-.PHONY: cts route final eco clock-report
+.PHONY: cts route final eco clock-report final-picture
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -63,3 +63,9 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=cse -rd in_def=$(FLOW_DIR)/$*.def -rd in_files="$(STREAM_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/$*.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/$*_gds.log 2>&1 || { tail -30 $(FLOW_DIR)/$*_gds.log; rm -f $@; exit 1; }
+
+# picture of the final layout, from its GDS
+final-picture: runs/final_layout.png
+
+runs/final_layout.png: $(FLOW_DIR)/6_final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ 1200
