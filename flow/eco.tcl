@@ -5,8 +5,11 @@ read_corner_views {SS FF}
 read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_constraints
+wire_rc
+set_wire_rc -clock -layer $clock_wire_layer
 use_repair_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $out/reports
 set report $out/reports/7_eco
 
@@ -32,6 +35,63 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# read-lane clock cells
+# Each FIFO entry's gate drives four buffers, and each buffer 40 flops over up
+# to 40 um. Larger cells bring the clock-pin slew of the entries under the
+# 60 ps limit at TT and take a few picoseconds off the lane trees.
+set rx_eco_gate ICGx8DC_ASAP7_75t_SL
+set rx_eco_entry_buffer BUFx16f_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {u_rx_lane*.u_fifo.g_entry*.u_gate.u_icg} $name]} {
+        $inst swapMaster [[ord::get_db] findMaster $rx_eco_gate]
+    } elseif {[string match {u_rx_lane*.u_fifo.g_entry*.u_gate.u_icg_buffer_*} $name]} {
+        $inst swapMaster [[ord::get_db] findMaster $rx_eco_entry_buffer]
+    }
+}
+
+# chain heads of the read lanes
+# A chain head is a port register, through scan_in, and must be clocked
+# within 50 ps of the mean of its lane's port registers. A head that sits
+# near the lane's root gets a delay cell on its clock pin.
+proc chain_head {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
+            set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+        set net $next
+    }
+}
+set head_delay_cell HB3xp67_ASAP7_75t_SL
+set head_skew_margin 40
+foreach {chain lane} {0 0 1 0 2 1 3 1} {
+    set head [chain_head $chain]
+    set clock_pin [get_pins [$head getName]/CLK]
+    set edge [expr {[string match SDFL* [[$head getMaster] getName]] ? "fall" : "rise"}]
+    set arrival [expr {[get_property $clock_pin arrival_max_$edge] - ($edge eq "fall" ? 500.0 : 0.0)}]
+    set total 0.0
+    set capture [get_pins "u_rx_lane$lane.rise_capture*/CLK"]
+    foreach pin $capture {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $capture]}]
+    puts [format "eco: chain %d head %s clocked at %.1f ps, lane %d capture mean %.1f ps" $chain [$head getName] $arrival $lane $mean]
+    if {$arrival < $mean - $head_skew_margin} {
+        insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -buffer_cell $head_delay_cell \
+            -load_pins $clock_pin -buffer_name chain${chain}_head_delay -location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
+        puts "eco: chain $chain head gets $head_delay_cell on its clock pin"
+    }
+}
+
+repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 set unlocked {}
 foreach inst [$block getInsts] {
@@ -68,6 +128,19 @@ dict for {name net} $touched {
 }
 puts "eco: [llength [dict keys $touched]] nets to route again"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
+
+# The incremental global route writes guides for every net, and the detailed
+# router would then route every net again over its own wires. Only the
+# touched nets keep their guides, and the rest stand as fixed wiring.
+set guided 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr guided
+    } else {
+        $net clearGuides
+    }
+}
+puts "eco: $guided nets keep their guides"
 detailed_route -output_drc $report.drc.rpt -verbose 1
 
 # fill, as in the final stage
