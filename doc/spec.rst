@@ -616,7 +616,7 @@ Clocking
    rx_clk0, 1  150 ps at most   30 ps at most    the 160 capture flops of the lane
    ==========  ===============  ===============  ===================================
 
-core_clk has a built tree with LVT buffers and clock wires on upper metal. The
+The clock trees are built from SLVT buffers, with clock wires on upper metal. The
 macros are clocked from the register tree, not from a separate macro tree, so
 that macro paths see the same insertion as the flops around them. Each rx_clk
 gets its own short tree from its mid-lane pin, and the FIFO entries sit behind
@@ -625,7 +625,8 @@ one clock gate each.
 The SRAM macros have typical Liberty views only. Sign-off derates them by 10%,
 and every figure on a macro path is an estimate. Their inputs need about 50 ps
 of hold time at every corner, which hold repair adds on the paths into the
-macros.
+macros. Hold repair may use the kit's delay cells (HB1 to HB4), which need far
+fewer cells than buffers for the same delay.
 
 Transmit lanes
 --------------

@@ -149,9 +149,49 @@ Closing it needs about 10 ps more, which only the launch clock can give, for
 example one strapped clock net for each lane's launch flops instead of five
 device buffers.
 
+ECO on the routed database (eco-1)
+==================================
+
+flow/eco.tcl was run twice on the final database. Its repair worked as meant:
+
+.. code-block:: text
+
+   eco: chain 1 head u_rx_lane0.u_fifo.u_write_sync.d\[0\]$_SDFF_NN0_ clocked at 62.3 ps, lane 0 capture mean 105.1 ps
+   eco: chain 1 head gets HB3xp67_ASAP7_75t_SL on its clock pin
+   [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+   [INFO RSZ-0094] Found 6 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 234 hold buffers.
+   eco: 634 nets to route again
+
+Its detailed route did not converge. In the first attempt the incremental
+global route wrote guides for every net (675,156 guides), and the router
+reported 1,809,251 markers at 60% of its first iteration, at 30 GB. In the
+second the untouched nets lost their guides (17,358 left), and the router
+still reported 1,134,518 markers at 30% of the first iteration, on a few nets
+near the south edge (net2401, net2445, on M3). Both runs were stopped. The
+cause is not found yet, so the misses that the ECO would repair stand in the
+pending list with their figures.
+
+A timing-only trial on the final database showed what the read-lane cells
+give (SS, no derate, parasitics of the final stage):
+
+.. table:: FIFO entry clock cells, SS (ps)
+
+   ===========================  =====================  ==================
+   Gate and buffer              rx_clk1 latest entry   entry clock slew
+   ===========================  =====================  ==================
+   ICGx4, BUFx12 (built)        155.4                  69.6
+   ICGx5, BUFx16f               152.6                  63.8
+   ICGx8DC, BUFx24              154.6                  61.2
+   ICGx8DC, BUFx16f (ECO)       151.1                  63.4
+   ===========================  =====================  ==================
+
+The larger cells alone leave rx_clk1 about 1 ps over its insertion limit. The
+gate sits 49 um from the buffers that it drives, so the next step is to place
+each entry gate at the middle of its buffers when the tree is built.
+
 Not run
 =======
 
-The ECO stage and the sign-off run after it are recorded separately. The
-scan_in multicycle has no check of its own in CI, since the scan check needs
-a placed database.
+The scan_in multicycle has no check of its own in CI, since the scan check
+needs a placed database. The sign-off run after a routed ECO is not run.

@@ -1,7 +1,7 @@
 Lane pin timing
 ===============
 
-Measured on build/flow/6_final.odb, parasitics read from build/flow/6_final.spef, one corner a session.
+Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on build/flow/6_final.odb, parasitics read from build/flow/6_final.spef, one corner a session.
 
 .. table:: Read lanes (ps)
 

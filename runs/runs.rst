@@ -142,7 +142,88 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - 9,759
      - `First clock tree and global route (trial)`_
+   * - place-3
+     - 255ce0d
+     - placement, identical to place-2
+     - -48.1 (core_clk, ideal clocks)
+     - -1,081.4
+     - +4.2
+     - `-`
+     - `-`
+     - 8,632.1
+     - `First full pass to GDS`_
+   * - cts-3
+     - 255ce0d
+     - clock tree and repair
+     - -0.1 (flow view)
+     - -0.1
+     - +6.3
+     - `-`
+     - `-`
+     - `-`
+     - `First full pass to GDS`_
+   * - grt-3
+     - 255ce0d
+     - global route and repair
+     - +0.2 (flow view)
+     - 0.0
+     - +9.6
+     - 0
+     - `-`
+     - `-`
+     - `First full pass to GDS`_
+   * - route-3
+     - 255ce0d
+     - detailed route, 7 iterations, 72 min
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - `-`
+     - `First full pass to GDS`_
+   * - final-3
+     - 4ee4a67
+     - fill, SPEF, GDS
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,588.2
+     - `First full pass to GDS`_
+   * - signoff-1
+     - 4ee4a67 (database of final-3)
+     - full sign-off run, FAIL: slack, clocks, electrical
+     - -18.3 (tx, SS); -9.3 (core_clk, SS)
+     - `-`
+     - -8.5 (tx, SS)
+     - 0
+     - 0
+     - 9,588.2
+     - `First full pass to GDS`_
+   * - eco-1
+     - 4900783
+     - ECO on final-3, stopped in detailed route (1.13 million markers)
+     - not kept
+     - not kept
+     - not kept
+     - `-`
+     - not kept
+     - `-`
+     - `First full pass to GDS`_
+   * - signoff-2
+     - 4900783 (database of final-3)
+     - full sign-off run with the pending rows
+     - as signoff-1
+     - `-`
+     - as signoff-1
+     - 0
+     - 0
+     - 9,588.2
+     - `First full pass to GDS`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
 .. _First clock tree and global route (trial): backend_trial.rst
+.. _First full pass to GDS: full_pass.rst

@@ -110,7 +110,7 @@ def build(corners):
         "Lane pin timing",
         "===============",
         "",
-        f"Measured on {database}, {parasitics}, one corner a session.",
+        f"Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on {database}, {parasitics}, one corner a session.",
         "",
     ]
 

@@ -15,37 +15,54 @@ The block is one flat level, top module `cse`, in ASAP7 at 1.0 GHz, with about
 50,000 cells and 11 SRAM macros. The specification, the interface and the
 design review are in `doc/` (reStructuredText).
 
-![Placed layout](runs/place_layout.png)
+![Routed layout](runs/final_layout.png)
 
-Placed design (run place-2): shadow macros east in two rows of four, mark
-table macros in the middle, log macro north, lanes on the west edge.
+Routed design (run final-3), routing metals M2 to M7: shadow macros east in
+two rows of four, mark table macros in the middle, log macro north, lanes on
+the west edge.
 
 ## Status
 
-The design is not signed off. It has been placed, and a trial clock tree and
-global route have run on that placement. Detailed routing, GDS and the full
-sign-off run are the open work. The figures
-below come from the runs listed in `runs/runs.rst`, and the commit of each run
-is given there.
+The design is not signed off. The first full pass reached a routed, filled
+GDS of the whole block (run final-3, flow files of commit 4ee4a67), and
+`signoff run signoff/cse.toml` on it (run signoff-1, recorded in
+`runs/signoff.csv`) passed 25 checks, among them drc, lvs, routing, gatesim
+on the final netlist, equiv, rtl, crossings, power and ir, and failed slack,
+clocks and electrical. Every failing item stands in `signoff/pending` with its
+figure, and the run with that list (signoff-2, commit 4900783, same database)
+ends SIGNOFF OPEN. The figures below come from the runs listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 53,741 at first synthesis (16 descriptors), 50,024 with FAULT_DESCRIPTORS = 10 | synth-16, synth-10 |
-| Throughput | 1000 half-bursts per 1000 cycles | 1000 | bench-2, workload |
-| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | bench-2, drift |
-| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | bench-2, drift |
-| Setup at SS, placed | within 50 ps of the period | -48.1 ps (core_clk), tx lanes -7.0 and -7.2 ps, ideal clocks | place-2 |
-| Hold at SS and FF | met | after global route: transmit lanes -7.5 ps (SS), +9.0 ps worst at FF | grt-2 |
-| Transmit pins | within ±40 ps of tx_clk, both corners | after global route: setup -18.6 ps (SS), -7.8 ps (FF) | grt-2 |
-| Read lanes | valid 170 ps either side of each rx_clk edge | +43.8 and +56.4 ps setup at placement, ideal clocks | place-2 |
-| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 359.5 ps and 69.6 ps, FF 218 ps and 36.7 ps | cts-2 |
-| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 166.3 and 175.2 ps, skew 10.4 and 11.2 ps; FF within | cts-2 |
-| SLVT share | 28% of cells at most | 1.3% placed | place-2 |
-| Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed | place-2 |
-| Static IR drop | 3% per rail | not run yet | |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | bench-2 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | coverage-1 |
-| Gate-level simulation | every run from random starts and all ones | synthesized netlist: 11 of 11 runs pass from three random starts and all ones; final netlist not yet | gatesim-1 |
+| Cells | about 50,000 (limit 100,000) | 50,013 synthesized; 58,645 placed at the end (taps, tree, repair) | signoff-1 |
+| Throughput | 1000 half-bursts per 1000 cycles | 1000 | signoff-1, workload |
+| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | signoff-1, drift |
+| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | signoff-1, drift |
+| Setup at SS, routed | met in both modes | core_clk -9.3 ps on 6 endpoints; transmit pins -18.3 ps (SS), -7.7 ps (FF); shift +696.6 ps | signoff-1 |
+| Hold at SS and FF | met | transmit pins -8.5 ps (SS); every other path met, worst +3.4 ps (shift, FF) | signoff-1 |
+| Transmit pins | within ±40 ps of tx_clk, both corners | missed, see `runs/lane_pins.rst` | signoff-1 |
+| Read lanes | valid 170 ps either side of each rx_clk edge | setup +131.5 ps, hold +47.6 ps worst at SS | signoff-1 |
+| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 316.3 ps and 63.6 ps, FF 214.9 ps and 48.2 ps | final-3, clock report |
+| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 145.3 and 155.4 ps, skew 12.2 and 12.7 ps; FF 94.5 and 101.1 ps, 10.9 and 11.1 ps | final-3, clock report |
+| SLVT share | 28% of cells at most | 3.38% (1,982 of 58,645) | final-3, cell report |
+| Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed, 61.1% final (cells, taps and macros over the core) | place-3, signoff-1 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV) at 98.2 mW | signoff-1 |
+| DRC and LVS | clean | clean (no marker beyond the stock block's), LVS passes | signoff-1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-1 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | signoff-1 |
+| Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all runs pass | signoff-1 |
+
+## RTL freeze
+
+The RTL is frozen at commit a3d5cf3, the RTL of every run above. A later RTL
+change needs a reason from a report, a review or a failing test. At 53%
+utilisation and an aspect ratio of 1.5:1 the outline is:
+
+| Outline | Width (um) | Height (um) | Area (um²) |
+|---|---|---|---|
+| Core | 199.206 | 132.570 | 26,408.7 |
+| Die | 201.366 | 134.730 | 27,130.0 |
 
 ## Tools
 
@@ -69,10 +86,18 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
   and runs `signoff run --early` on the placed database.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make place`,
-`make picture` (the layout picture), `make checks` (scan shift simulation,
-four-state reset simulation and cell report, each with a `-bad` target that
-shows it rejecting a broken input), and `make cts route final eco` for the back
-end. `build/` holds every result and is rebuilt from the committed files.
+`make picture` (the placed layout picture), `make checks` (scan shift
+simulation, four-state reset simulation and cell report, each with a `-bad`
+target that shows it rejecting a broken input), and `make cts route final eco`
+for the back end. `make signoff` rebuilds the level from a clean checkout to
+GDS, runs `signoff run signoff/cse.toml` in full, and then the project's own
+checks on the final database: the scan shift simulation with its capture
+comparison, the cell report (SLVT share and utilisation), the four-state reset
+simulation, the clock report (insertion and skew at SS and FF) and the lane
+table (`runs/lane_pins.rst`). `make final-picture` draws `runs/final_layout.png`
+from the GDS. The back-end stages run at eight threads and detailed routing
+peaks near 26 GB. `build/` holds every result and is rebuilt from the committed
+files.
 
 ## Layout of the repository
 
@@ -83,7 +108,7 @@ end. `build/` holds every result and is rebuilt from the committed files.
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow library, and the block's setup, floorplan, power grid, transmit lane and clock files in flow/cse/ |
-| scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, layout picture |
+| scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, lane table, layout pictures |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | specification, interface and design review |
 | runs/ | run table, run records, layout picture and report excerpts |
@@ -91,20 +116,21 @@ end. `build/` holds every result and is rebuilt from the committed files.
 
 ## Open items
 
-- Detailed routing, fill, GDS, the ECO stage and the full sign-off run in both
-  modes (`make signoff`) have not run to completion.
-- The transmit-lane window. After global route the sum of setup and hold slack
-  on the worst edge is -21 ps at SS, so moving the clock cannot close it. The
-  rising and falling delays of the launch flop's output and of the XOR differ
-  by about 35 ps at SS.
-- Clock insertion at SS: core_clk 359.5 ps against 350, rx_clk0 166.3 ps and
-  rx_clk1 175.2 ps against 150. The latest rx_clk sinks are the FIFO entries,
-  which are spread over 65 um.
-- Constraints: in functional mode the paths from scan_in to each chain's first
-  flop are timed at 1 GHz, and in shift mode the 1 ns bound from cfg_rst_n
-  reaches cfg_ack through the test-mode reset bypass.
-- Synthesis merges each transmit lane's rising clock flop with its helper flop.
+Each miss below stands in `signoff/pending` with its figure.
+
+- The transmit-lane window (signoff-1: setup -18.3 ps at SS and -7.7 ps at FF,
+  hold -8.5 ps at SS). The rising and falling arcs of the launch XOR and flop,
+  the device buffers and the 5% derate take more than the 42 ps that the
+  window leaves after uncertainty. Three attempts are recorded. The best one
+  (cell balance of the launch path, not taken into the flow) still missed by
+  up to 9 ps at SS.
+- The ECO stage (`make eco`) repairs the remaining setup, slew, clock-slew and
+  port-skew misses on the routed database, but its detailed route diverges, so
+  those four items stay open.
+- rx_clk1 insertion at SS, 155.4 ps against 150 (own clock report). The FIFO
+  entry gates sit far from the buffers that they drive.
+- Synthesis merges each transmit lane's rising clock flop with its helper
+  flop.
 - One surviving mutant (it bypasses lane 0's reset synchroniser, which only
   moves the lane's start and which training absorbs) has no test at the ports
   yet.
-- The per-lane pin table and IR drop have not been run.
