@@ -1,41 +1,7 @@
-source flow/load.tcl
-source flow/corners.tcl
-source flow/cse/clock.tcl
-
-# Each corner is measured in a session of its own. With two corners loaded
-# the timer mixes their latencies on generated clocks.
+source scripts/measure_session.tcl
 set corner $::env(CORNER)
-if {$corner ni {SS FF}} {
-    stop "clock report: unknown corner '$corner'"
-}
-read_corner_views [list $corner]
-read_db $::env(DATABASE)
-set ::clock_tree_built 1
-if {[catch {read_constraints func 0} message]} {
-    stop "clock report: $message"
-}
-
-# parasitics
-wire_rc
-set_wire_rc -clock -layer $clock_wire_layer
+set parasitics [open_measurement "clock report" {global placement}]
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-    set parasitics "read from $::env(SPEF)"
-} elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted from the routed wires"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
 
 set lines {}
 

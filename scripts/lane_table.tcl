@@ -1,55 +1,7 @@
-source flow/load.tcl
-source flow/corners.tcl
-source flow/cse/clock.tcl
-
-# One corner a session, as for the clock report, because with two corners
-# loaded the timer mixes their latencies on the forwarded clocks.
+source scripts/measure_session.tcl
 set corner $::env(CORNER)
-if {$corner ni {SS FF}} {
-    stop "lane table: unknown corner '$corner'"
-}
-if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
-    stop "lane table: set DATABASE to a database that exists"
-}
-if {[info exists ::env(SPEF)] && ![file exists $::env(SPEF)]} {
-    stop "lane table: no SPEF at $::env(SPEF)"
-}
-read_corner_views [list $corner]
-read_db $::env(DATABASE)
-set ::clock_tree_built 1
-if {[catch {read_constraints func 0} message]} {
-    stop "lane table: $message"
-}
-
-# parasitics
-wire_rc
-set_wire_rc -clock -layer $clock_wire_layer
+set parasitics [open_measurement "lane table" {global}]
 set block [ord::get_db_block]
-set routed 0
-set guided 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-    if {!$guided && [llength [$net getGuides]]} {
-        set guided 1
-    }
-}
-if {[info exists ::env(SPEF)]} {
-    if {[catch {read_spef $::env(SPEF)} message]} {
-        stop "lane table: $message"
-    }
-    set parasitics "read from $::env(SPEF)"
-} elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted from the routed wires"
-} elseif {$guided} {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from global routing"
-} else {
-    stop "lane table: [file tail $::env(DATABASE)] has neither routing nor global routing, and SPEF is not set"
-}
 
 proc ps {time} {
     sta::time_sta_ui $time
