@@ -85,7 +85,15 @@ Sign-off run signoff-1
 4ee4a67) gave SIGNOFF FAIL with 25 checks passed and slack, clocks and
 electrical failed. Among the passes are drc (no marker beyond the stock
 block's), lvs, routing (no router violation), gatesim on the final netlist,
-equiv, rtl, crossings, power (98.2 mW) and ir (1.20%, 8.4 mV).
+equiv, rtl, crossings, power (98.2 mW) and ir (1.20%, 8.4 mV). The DRC deck
+ran on 59 of the die's 294 windows, and 41,394 markers lie in 17 rules that
+stock blocks break too. The kit has no LVS deck, so lvs traced the GDS's metal
+and vias to the cells' pins. The macros have no layout and are taken as their
+LEF pins, and their power is the specification's estimate.
+
+With every failing item in the pending list, the same database gave SIGNOFF
+OPEN (run signoff-2, commit 4900783): 26 checks passed, slack, clocks and
+electrical open, and the record check within 2% of signoff-1.
 
 .. code-block:: text
 

@@ -30,7 +30,7 @@ GDS of the whole block (run final-3, flow files of commit 4ee4a67), and
 on the final netlist, equiv, rtl, crossings, power and ir, and failed slack,
 clocks and electrical. Every failing item stands in `signoff/pending` with its
 figure, and the run with that list (signoff-2, commit 4900783, same database)
-ends SIGNOFF OPEN. The figures below come from the runs listed in
+ends SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open. The figures below come from the runs listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -47,8 +47,8 @@ ends SIGNOFF OPEN. The figures below come from the runs listed in
 | rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 145.3 and 155.4 ps, skew 12.2 and 12.7 ps; FF 94.5 and 101.1 ps, 10.9 and 11.1 ps | final-3, clock report |
 | SLVT share | 28% of cells at most | 3.38% (1,982 of 58,645) | final-3, cell report |
 | Utilisation | 53% at the start | 52.99% at floorplan, 57.50% placed, 61.1% final (cells, taps and macros over the core) | place-3, signoff-1 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV) at 98.2 mW | signoff-1 |
-| DRC and LVS | clean | clean (no marker beyond the stock block's), LVS passes | signoff-1 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV) at 98.2 mW, fed over the 19 M7 pin shapes of each rail; macro power as the specification states it | signoff-1 |
+| DRC and LVS | clean | DRC: no marker beyond the 17 rules that stock blocks break, on the 59 of 294 windows that the deck ran on. LVS: metal and vias traced to the cell pins (the kit has no LVS deck), macros as their LEF pins | signoff-1, signoff-2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | signoff-1 |
 | Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | signoff-1 |
 | Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all runs pass | signoff-1 |
