@@ -41,8 +41,8 @@ ends SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open. T
 | rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways | signoff-1, drift |
 | Setup at SS, routed | met in both modes | core_clk -9.3 ps on 6 endpoints; transmit pins -18.3 ps (SS), -7.7 ps (FF); shift +696.6 ps | signoff-1 |
 | Hold at SS and FF | met | transmit pins -8.5 ps (SS); every other path met, worst +3.4 ps (shift, FF) | signoff-1 |
-| Transmit pins | within ±40 ps of tx_clk, both corners | missed, see `runs/lane_pins.rst` | signoff-1 |
-| Read lanes | valid 170 ps either side of each rx_clk edge | setup +131.5 ps, hold +47.6 ps worst at SS | signoff-1 |
+| Transmit pins | within ±40 ps of tx_clk, both corners | missed at both corners, per device in `runs/lane_pins.rst` | signoff-1, final-3 lane table |
+| Read lanes | valid 170 ps either side of each rx_clk edge | setup +131.5 ps, hold +47.6 ps worst at SS | final-3, lane table |
 | core_clk tree | insertion 350 ps, skew 80 ps at most | SS 316.3 ps and 63.6 ps, FF 214.9 ps and 48.2 ps | final-3, clock report |
 | rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 145.3 and 155.4 ps, skew 12.2 and 12.7 ps; FF 94.5 and 101.1 ps, 10.9 and 11.1 ps | final-3, clock report |
 | SLVT share | 28% of cells at most | 3.38% (1,982 of 58,645) | final-3, cell report |
