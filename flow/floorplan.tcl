@@ -25,9 +25,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The outline was fixed at RTL freeze, so later changes to the synthesized
+# area no longer move it. The check compares that area with the core.
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the site grid"
+}
 
 # The margin is a whole number of rows and sites, so the core stays on both grids.
 set margin [expr {4 * $row_height}]
@@ -37,7 +41,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.2f%% filled" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # The check compares the placed core with the synthesized area.
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area

@@ -38,8 +38,11 @@ ROUTE_RUN = FLOW_DIR=$(FLOW_DIR) openroad -threads $(ROUTE_THREADS) -no_splash -
 $(FLOW_DIR)/4_cts.odb: $(call flow_inputs,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/cse/rx_clock.tcl flow/cse/tx_clock.tcl $(ROUTE_COMMON)) $(ROUTE_VIEWS)
 	$(ROUTE_RUN) flow/cts.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || { tail -30 $(FLOW_DIR)/4_cts.log; rm -f $@; exit 1; }
 
-$(FLOW_DIR)/5_1_grt.odb: $(call flow_inputs,$(FLOW_DIR)/4_cts.odb flow/route.tcl $(ROUTE_COMMON)) $(ROUTE_VIEWS)
+# The global route ends with a hold repair of the read-lane inputs in shift
+# mode, in a session of its own.
+$(FLOW_DIR)/5_1_grt.odb: $(call flow_inputs,$(FLOW_DIR)/4_cts.odb flow/route.tcl flow/shift_hold.tcl $(ROUTE_COMMON)) $(ROUTE_VIEWS)
 	ROUTE_STEP=global $(ROUTE_RUN) flow/route.tcl > $(FLOW_DIR)/5_1_grt.log 2>&1 || { tail -30 $(FLOW_DIR)/5_1_grt.log; rm -f $@; exit 1; }
+	$(ROUTE_RUN) flow/shift_hold.tcl > $(FLOW_DIR)/5_1_grt_shift.log 2>&1 || { tail -30 $(FLOW_DIR)/5_1_grt_shift.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/5_route.odb: $(call flow_inputs,$(FLOW_DIR)/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON)) $(ROUTE_VIEWS)
 	ROUTE_STEP=detail $(ROUTE_RUN) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 || { tail -30 $(FLOW_DIR)/5_2_route.log; rm -f $@; exit 1; }

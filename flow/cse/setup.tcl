@@ -11,6 +11,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 # floorplan
 set utilisation 0.53
 set aspect 1.5
+# core of the frozen outline
+set core_width 199.206
+set core_height 132.570
 set halo 2.16
 set shadow_channel 8.0
 set west_layers {M4 M6}
