@@ -372,6 +372,96 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Hand-off views`_
+   * - grt-5 shift trial
+     - 9debe61 scripts on the global route of grt-5
+     - shift-mode hold repair of the lane inputs alone, 95 delay cells
+     - `-`
+     - `-`
+     - +0.3 to +9.9 (shift, FF, flow view)
+     - 0
+     - `-`
+     - `-`
+     - `Read-lane inputs in shift mode`_
+   * - place-6
+     - 9debe61
+     - placement in the frozen outline
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Outline`_
+   * - cts-6
+     - 9debe61
+     - clock tree and repair, 895 hold cells
+     - +26.4 (flow view)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Second closing run`_
+   * - grt-6
+     - 9debe61
+     - global route and repair, then shift-mode hold repair (114 delay cells)
+     - +24.4 (flow view)
+     - 0.0
+     - +10.0
+     - 0
+     - `-`
+     - `-`
+     - `Second closing run`_
+   * - route-6
+     - 9debe61
+     - detailed route, 6 iterations, 76 min
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - `-`
+     - `Second closing run`_
+   * - final-6
+     - 9debe61
+     - fill, SPEF, GDS
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,134.7
+     - `Second closing run`_
+   * - signoff-5
+     - 9debe61 (make signoff, clean checkout)
+     - full sign-off run, FAIL on the record (wire length +2.6%) alone
+     - -6.6 (tx, SS); core +0.7
+     - `-`
+     - -14.4 (tx, SS); shift +2.4 (FF)
+     - 0
+     - 0
+     - 9,134.7
+     - `Second closing run`_
+   * - signoff-6
+     - database of final-6, record renewed
+     - full sign-off run with --record, OPEN
+     - as signoff-5
+     - `-`
+     - as signoff-5
+     - 0
+     - 0
+     - 9,134.7
+     - `Second closing run`_
+   * - views-6
+     - 9debe61 scripts on the database of final-6
+     - hand-off views and their check, PASS
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Hand-off views`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
@@ -384,3 +474,6 @@ A dash marks a figure that the stage does not produce.
 .. _ECO: eco.rst
 .. _Closing run: closing_run.rst
 .. _Hand-off views: views.rst
+.. _Read-lane inputs in shift mode: shift_hold.rst
+.. _Outline: outline.rst
+.. _Second closing run: closing_run_2.rst

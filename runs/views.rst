@@ -207,3 +207,24 @@ models, and ``make views-bad`` again rejected both broken inputs:
 
 The flat timing sessions now take 258 to 282 s each, against 196 to 219 s.
 
+
+Second closing run
+==================
+
+``make views`` on final-6 (run views-6, commit 9debe61 in the clean
+checkout of the second closing run) built every view and passed its check
+in 14 min 51 s, while another ``make signoff`` ran beside it. The flat timing
+sessions took 311 to 358 s each. ``make views-bad`` rejected both broken
+inputs again:
+
+.. code-block:: text
+
+   check views: LEF 201.366 by 134.73 um, 566 pins, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP
+   check views: PASS
+   check views: pin cmd_valid: LEF {M4 0 115176 300 115200}, database {M4 0 114096 300 114120}
+   check views: func_SS: rx_data0[5] rx_clk0 setup_rising rise model 20.82 ps, flat -4.18 ps
+
+The largest difference between a model and flat timing was again 1.01 ps
+(rec_data at SS). Against derated flat timing the rx_data arcs are now
+optimistic by up to 10.2 ps at SS (6.5 ps on final-5), since the delay cells
+of the shift-mode hold repair lie on those paths.
