@@ -197,3 +197,26 @@ close it. This is the fourth attempt that missed. The item stays in
 the pending list with these figures. What limits it is the 5% derate on the
 launch path after the lane buffer (about 25 ps at SS), the XNOR's arc
 asymmetry (about 9 to 11 ps) and the device buffers and wires (3 to 7 ps).
+
+Second closing run
+==================
+
+The second closing run (final-6, signoff-5) changed nothing in the transmit
+lanes. The wider core and the new placement moved the figures by a few
+picoseconds:
+
+.. table:: Worst transmit slack, sign-off (ps)
+
+   ==========  ==============  ==============
+   Figure      signoff-3       signoff-5
+   ==========  ==============  ==============
+   setup, SS   -6.4            -6.6
+   hold, SS    -17.7           -14.4
+   setup, TT   -2.8            -3.0
+   hold, TT    -1.6            +1.4
+   setup, FF   -1.6            -2.7
+   hold, FF    +4.5            +8.9
+   ==========  ==============  ==============
+
+The worst setup and hold slacks at SS now add to -21.0 ps, so centring alone
+still cannot close the window, and the limits above stand.
