@@ -9,8 +9,9 @@ and its register, record, clock, reset and test pins on the north edge. The
 ports and registers are specified in *ROTANEV-CSE interface* and the design in
 *ROTANEV-CSE specification*. The block is not signed off yet, and the items
 still open are listed in `Open items`_. Figures below name the run that made
-them (final-5 is the routed database of release 1.0, signoff-3 and signoff-4
-the sign-off runs on it, final-3 and signoff-1 the first full pass).
+them (final-7 is the routed database of release 1.1 and signoff-7 the
+sign-off run on it, final-5 the database of release 1.0, final-3 and
+signoff-1 the first full pass).
 
 Placement
 =========
@@ -20,13 +21,13 @@ Placement
    ===============  ==========  ===========  ==========
    Outline          Width (um)  Height (um)  Area (um²)
    ===============  ==========  ===========  ==========
-   Die, frozen      201.366     134.730      27,130.0
-   Die, final-5     201.150     134.730      27,100.9
-   Core, final-5    198.990     132.570      26,380.1
+   Die              201.366     134.730      27,130.0
+   Core             199.206     132.570      26,408.7
    ===============  ==========  ===========  ==========
 
-The release database is 0.216 um narrower than the frozen outline, which is
-an open item. A top that reserves the frozen outline fits either.
+The outline is the one frozen with the RTL. The database of release 1.0
+(final-5) was 0.216 um narrower, and a top that reserved the frozen outline
+for it fits this release too.
 
 The die origin is the lower left corner, and the core is inset by 1.08 um on
 each side. The views describe the block in R0. A copy mirrored about the
@@ -41,7 +42,7 @@ their layer (24 nm on M4, 32 nm on M6). They take slots about 0.33 um apart
 that alternate between M4 and M6, with one empty slot after each device and two
 more after each lane. North pins are 0.3 um deep on M5, 0.912 um apart.
 
-.. table:: Pin order (final-5)
+.. table:: Pin order (final-7)
 
    =====  ======  ===============================================================================  ====================  =====
    Edge   Layer   Pins, south to north or west to east                                             Span (um)             Count
@@ -49,10 +50,10 @@ more after each lane. North pins are 0.3 um deep on M5, 0.912 um apart.
    west   M4, M6  lane 0, devices 0 to 4                                                           y 2.076 to 56.784     162
    west   M4, M6  lane 1, devices 5 to 9                                                           y 58.064 to 112.764   162
    west   M4, M6  cmd_valid, cmd_data[0] to cmd_data[55]                                           y 114.108 to 132.636  57
-   north  M5      cfg_clk, cfg_rst_n, cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_rdata, cfg_ack  x 26.700 to 99.660    81
-   north  M5      core_clk, core_rst_n                                                             x 100.572, 101.484    2
-   north  M5      rec_ready, rec_valid, rec_data[0] to rec_data[63]                                x 103.308 to 162.588  66
-   north  M5      scan_en, scan_in[n] and scan_out[n] for n = 0 to 15, test_mode                   x 164.412 to 194.508  34
+   north  M5      cfg_clk, cfg_rst_n, cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_rdata, cfg_ack  x 26.796 to 99.756    81
+   north  M5      core_clk, core_rst_n                                                             x 100.668, 101.580    2
+   north  M5      rec_ready, rec_valid, rec_data[0] to rec_data[63]                                x 103.404 to 162.684  66
+   north  M5      scan_en, scan_in[n] and scan_out[n] for n = 0 to 15, test_mode                   x 164.508 to 194.604  34
    =====  ======  ===============================================================================  ====================  =====
 
 Buses run from bit 0 upwards. Within a lane, each device brings its 16 read
@@ -64,7 +65,7 @@ y 29.584 on M6, rx_clk1 at y 85.264 on M6, tx_clk1 at y 85.596 on M4).
 VDD and VSS each have 19 vertical M7 strips, 0.544 um wide, from y 1.071 to
 133.659 um at a pitch of 10.8 um. The VDD strips are centred at
 x = 3.752 + 10.8k um (k = 0 to 18), and each VSS strip lies 0.672 um west of
-its VDD strip (final-3).
+its VDD strip (final-3 and final-7).
 
 Layers and keep-outs
 --------------------
@@ -94,7 +95,7 @@ keeps around its macros), which lets the wires into the pin slots leave the
 edge straight. Each west pin is reached on its layer from the west and each
 north pin on M5 from the north. The top's M4 and M6 straps must stay out of the
 band in front of the west pins (y 2.076 to 132.636 um), and its M5 straps out
-of the band in front of the north pins (x 26.700 to 194.508 um), because a
+of the band in front of the north pins (x 26.796 to 194.604 um), because a
 strap there takes a pin's track.
 
 Clocks
@@ -124,14 +125,14 @@ master and edges 1, 2 and 3, as in the block's constraints.
    ==========================================  ==============  ==============  =========
    Figure                                      SS              FF              Run
    ==========================================  ==============  ==============  =========
-   core_clk, mean at the port registers        277.3           183.5           signoff-3
-   rx_clk0, mean at the port registers         120.2           73.9            signoff-3
-   rx_clk1, mean at the port registers         116.4           72.0            signoff-3
-   cfg_clk, mean at the port registers         70.4            44.4            signoff-3
-   core_clk insertion over all sinks           250.3 to 299.3  163.3 to 203.1  final-5
-   core_clk skew                               49.0            39.8            final-5
-   rx_clk0 insertion, latest sink              134.4           84.3            final-5
-   rx_clk1 insertion, latest sink              134.1           87.0            final-5
+   core_clk, mean at the port registers        278.7           184.9           signoff-7
+   rx_clk0, mean at the port registers         121.7           75.0            signoff-7
+   rx_clk1, mean at the port registers         116.9           72.0            signoff-7
+   cfg_clk, mean at the port registers         81.3            53.0            signoff-7
+   core_clk insertion over all sinks           242.9 to 304.3  155.6 to 208.3  final-7
+   core_clk skew                               61.4            52.8            final-7
+   rx_clk0 insertion, latest sink              136.8           86.4            final-7
+   rx_clk1 insertion, latest sink              132.2           83.8            final-7
    ==========================================  ==============  ==============  =========
 
 The tx_clk0 range runs from the early falling edge to the late rising edge,
@@ -189,18 +190,18 @@ pin delays the clock against its data in the same way.
    Figure                                    SS                       FF
    ========================================  =======================  =======================
    rx_dataL valid around each rx_clkL edge   ±170 (obligation)        ±170 (obligation)
-   read-lane margin beyond it, setup, hold   135.5, 56.0              146.5, 92.1
+   read-lane margin beyond it, setup, hold   67.4, 62.2               111.7, 93.3
    tx_dataL against its tx_clkL edge         ±40 (specification)      ±40 (specification)
-   transmit, with 5% derate                  49.7 before, 16.4 after  27.5 before, 11.6 after
-   transmit, without derate                  35.8 before, 2.3 after   16.6 before, 3.2 after
+   transmit, with 5% derate                  46.4 before, 16.7 after  23.0 before, 12.7 after
+   transmit, without derate                  32.6 before, 2.5 after   15.0 before, 4.4 after
    ========================================  =======================  =======================
 
 The read margins and the transmit figures without derate come from the lane
-table on final-5. The derated transmit figures are the worst setup and hold
-slacks of signoff-3 turned into arrival times. With 30 ps of setup and 8 ps of
+table on final-7. The derated transmit figures are the worst setup and hold
+slacks of signoff-7 turned into arrival times. With 30 ps of setup and 8 ps of
 hold uncertainty, the constraints allow a data pin from 32 ps before to 10 ps
-after its clock. The transmit window is therefore missed by 6.4 ps (setup) and
-17.7 ps (hold) at SS and by 1.6 ps (setup) at FF. Until the window closes, the
+after its clock. The transmit window is therefore missed by 6.7 ps (setup) and
+14.4 ps (hold) at SS and by 2.7 ps (setup) at FF. Until the window closes, the
 top times the PHY's transmit receivers with the derated spread above.
 
 The transmit window holds at the pins only with the load of the constraints
@@ -268,22 +269,23 @@ check the top reads each copy's netlist and SPEF in place of the model.
 Liberty models are written for func and shift, at SS and FF, one corner and
 mode a session. They carry no on-chip variation, because the tool sets the
 constraints' 5% derates aside, so against the block's own derated timing they
-are optimistic by up to the figures below (final-5, functional mode, the
-views run of the closing run). The top carries these as margin on the
-block's port paths.
+are optimistic by up to the figures below (final-6, functional mode, run
+views-6). The top carries these as margin on the block's port paths. The
+rx_data figures grew from 6.5 and 4.3 ps in release 1.0, because the delay
+cells of the shift-mode hold repair lie on these paths and are derated too.
 
 .. table:: Model against derated flat timing, largest optimism (ps)
 
    ==========================  =====  =====
    Arcs                        SS     FF
    ==========================  =====  =====
-   rx_data setup and hold      6.5    4.3
-   cmd_valid, cmd_data         23.0   14.0
-   rec_ready                   27.2   16.6
-   cfg inputs                  23.9   13.7
-   tx_data and tx_clk outputs  19.1   12.0
-   rec_valid, rec_data         27.1   16.3
-   cfg_rdata, cfg_ack          15.3   8.8
+   rx_data setup and hold      10.2   6.0
+   cmd_valid, cmd_data         22.1   13.6
+   rec_ready                   27.8   16.8
+   cfg inputs                  21.1   12.7
+   tx_data and tx_clk outputs  19.1   11.9
+   rec_valid, rec_data         27.0   16.3
+   cfg_rdata, cfg_ack          14.0   8.2
    ==========================  =====  =====
 
 The view check compares each model with flat timing of the netlist and its
@@ -305,17 +307,17 @@ above in its place.
 Power
 =====
 
-.. table:: Power and static IR drop (signoff-3, estimates)
+.. table:: Power and static IR drop (signoff-7, estimates)
 
    ======================================  ======================
    Figure                                  Value
    ======================================  ======================
-   power, sustained workload, TT, func     98.0 mW
+   power, sustained workload, TT, func     98.2 mW
    of which macros                         69.6 mW
    supply current at 0.7 V                 about 140 mA
-   static drop, VDD                        1.19% (8.3 mV)
-   static drop, VSS                        1.12% (7.9 mV)
-   worst point                             outcome log macro, (97.0, 119.6) um
+   static drop, VDD                        1.20% (8.4 mV)
+   static drop, VSS                        0.97% (6.8 mV)
+   worst point                             outcome log macro, (97.2, 119.6) um
    ======================================  ======================
 
 All figures in this table are estimates. Macro power rests on the macros'
@@ -327,8 +329,8 @@ straps, and the top's drop is read at the worst strip.
 
 The specification's limit of 3% per rail covers the drop from the top's supply
 to the cells inside the block, and the two drops add. The top may therefore
-drop at most 3% - 1.19% = 1.81% (12.7 mV) on VDD and 3% - 1.12% = 1.88%
-(13.2 mV) on VSS at each copy's pins. The top should plan for 1.5% (10.5 mV)
+drop at most 3% - 1.20% = 1.80% (12.6 mV) on VDD and 3% - 0.97% = 2.03%
+(14.2 mV) on VSS at each copy's pins. The top should plan for 1.5% (10.5 mV)
 on both rails. The 0.3% held back on VDD lets the block's drop grow by a
 quarter, and since static drop grows in proportion to current, it covers a
 block current up to a quarter above the estimate. The platform sets no
@@ -342,7 +344,7 @@ Falling-edge flops lead their chain. The scan flops have only a QN output and a
 chain inverts its data once per flop. scan_out is scan_in delayed by the chain
 length, and inverted when that length is odd.
 
-.. table:: Scan chains (final-5)
+.. table:: Scan chains (final-7)
 
    ==========================  ========  =====  ===============  ============
    Chains                      Clock     Flops  Falling at head  scan_out
@@ -365,18 +367,15 @@ test_mode makes each reset synchroniser pass its reset input straight
 through, and the tester holds both resets high so that the chains keep their
 contents. Chains 0 to 3 shift on rx_clk0 and rx_clk1, which come from the PHY
 in operation, and the top must drive those pins from the tester in shift
-mode. Shift mode has 652.4 ps of setup slack at SS, and misses hold by 4.1 ps
-at FF on 31 read-lane inputs (signoff-3), an open item below.
+mode. Shift mode has 644.9 ps of setup slack at SS, and its worst hold
+slack is 1.7 ps at FF, on a read-lane input that the tester drives in shift
+mode (signoff-7).
 
 Open items
 ==========
 
-Each item below stands in the sign-off pending list with its figure.
+The item below stands in the sign-off pending list with its figures.
 
-* The transmit window is missed by 6.4 ps of setup at SS, 2.8 ps at TT and
-  1.6 ps at FF, and by 17.7 ps of hold at SS and 1.6 ps at TT (signoff-3).
-  Until it closes, the top takes the derated spread in `Lanes and the PHY`_.
-* Hold of the read-lane inputs in shift mode misses by 4.1 ps at FF on 31
-  inputs, worst rx_data1[50], and by 0.8 ps at TT (signoff-3). The tester's
-  hold time on rx_data in shift mode must cover it until it is repaired.
-* The die of final-5 is 201.150 um wide against the frozen 201.366 um.
+* The transmit window is missed by 6.7 ps of setup at SS, 2.7 ps at TT and
+  2.7 ps at FF, and by 14.4 ps of hold at SS (signoff-7). Until it closes,
+  the top takes the derated spread in `Lanes and the PHY`_.

@@ -116,6 +116,48 @@ paths (the 114 of the shift-mode repair among them), 260 on macro paths, 307
 on core paths, and 536 on scan links, of which 518 lie between leaf buffers
 under one clock gate.
 
+Run from the recorded figures
+=============================
+
+With the figures of final-6 recorded and the pending rows updated (commit
+4a159c4), ``make signoff`` rebuilt the level once more from a clean checkout
+(runs synth-7 to final-7, sign-off run signoff-7) in 2 h 15 min 11 s with a
+peak of 26.0 GB, while ``make views`` ran on final-6 beside it. It ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cse (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check passed on final-7 as well. Every stage log up to global
+routing matched the run before line for line, and the placed database was
+identical, but the tree stage named 91 buffers and their nets with numbers
+one apart. The nets then reached detailed routing in another order (9
+iterations, 77 min, against 6 in route-6), and the routes and the extracted
+figures differ a little:
+
+.. table:: final-6 against final-7
+
+   ==============================  ===============================  ===============================
+   Item                            final-6 (signoff-5)              final-7 (signoff-7)
+   ==============================  ===============================  ===============================
+   core setup, SS                  +0.7 ps                          +5.7 ps
+   hold, func, FF                  +2.4 ps                          +5.2 ps
+   hold, shift, FF                 +2.4 ps (lane inputs +3.2 ps)    +1.7 ps (lane input rx_data0[57])
+   transmit setup, SS / TT / FF    -6.6 / -3.0 / -2.7 ps            -6.7 / -2.7 / -2.7 ps
+   transmit hold, SS / TT / FF     -14.4 / +1.4 / +8.9 ps           -14.4 / +1.3 / +9.0 ps
+   port skew, worst                40.5 ps (core_clk)               40.9 ps (core_clk)
+   clock-pin slew, TT              47.5 ps                          51.7 ps
+   core_clk insertion, skew, SS    306.6 ps, 63.4 ps                304.3 ps, 61.4 ps
+   rx_clk0 / rx_clk1 insertion,    136.2 / 130.9 ps                 136.8 / 132.2 ps
+   SS
+   read-lane setup, hold, SS       +67.0 ps, +64.3 ps               +67.4 ps, +62.2 ps
+   wire length                     580.1 mm                         580.1 mm
+   hold cells                      1,289                            1,289
+   ==============================  ===============================  ===============================
+
+The record check passed on every figure. The cause of the numbering was not
+traced.
+
 Not run
 =======
 

@@ -462,6 +462,66 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Hand-off views`_
+   * - place-7
+     - 4a159c4
+     - placement, identical to place-6
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Second closing run`_
+   * - cts-7
+     - 4a159c4
+     - clock tree and repair, as cts-6 apart from 91 buffer names
+     - +26.4 (flow view)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Second closing run`_
+   * - grt-7
+     - 4a159c4
+     - global route and repair, shift-mode hold repair (114 delay cells)
+     - +24.4 (flow view)
+     - 0.0
+     - +10.0
+     - 0
+     - `-`
+     - `-`
+     - `Second closing run`_
+   * - route-7
+     - 4a159c4
+     - detailed route, 9 iterations, 77 min
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - `-`
+     - `Second closing run`_
+   * - final-7
+     - 4a159c4
+     - fill, SPEF, GDS
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,134.7
+     - `Second closing run`_
+   * - signoff-7
+     - 4a159c4 (make signoff, clean checkout)
+     - full sign-off run, OPEN (transmit window only), own checks pass
+     - -6.7 (tx, SS); core +5.7
+     - `-`
+     - -14.4 (tx, SS); shift +1.7 (FF)
+     - 0
+     - 0
+     - 9,134.7
+     - `Second closing run`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

@@ -89,7 +89,9 @@ The worst lane input at FF, rx_data0[57], got no delay cell. Its global-route
 estimate was above the 10 ps margin, and the extraction read +3.2 ps, so the
 gap on these paths was at least 6.8 ps in this run against 5.1 ps on
 rx_data1[50] in final-5. The margin is left at 10 ps, the same as for every
-other hold repair in the flow.
+other hold repair in the flow. In the run that followed from the same flow
+(final-7, signoff-7), rx_data0[57] kept +1.7 ps at FF, the worst hold slack
+of that run outside the transmit window.
 
 The delay cells cost the read lanes 68.5 ps of their functional setup margin
 at SS, more than the 10 to 20 ps that the hold margin asked for, because

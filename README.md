@@ -17,54 +17,58 @@ design review are in `doc/` (reStructuredText).
 
 ![Floorplan of the routed block](runs/floorplan.png)
 
-Floorplan of the routed block (run final-5): registers coloured by unit, SRAM
+Floorplan of the routed block (run final-7): registers coloured by unit, SRAM
 macros, the clock root buffers, and the lane pins on the west edge.
 
 ## Status
 
-The design is not signed off. The closing run rebuilt the level from a clean
-checkout of commit 76467eb with one `make signoff` (runs place-5 to final-5,
-sign-off run signoff-3, 2 h 08 min, peak 25.6 GB). Its sign-off verdict was
-FAIL, on four pending rows that nothing failed under any more, on the record
-of the earlier cell area, on the outline and on two open items. With those
-rows removed, the new items listed and the figures recorded again, the same
-database ends SIGNOFF OPEN (run signoff-4, `runs/signoff.csv`). Three open
-items remain, each in `signoff/pending` with its figure (see Open items).
-The transmit window has now missed in four attempts. Release 1.0, the
-hand-off of this database to integration, is tagged `v1.0`, with its release
-note and the integration notes in `doc/`. The figures below come
-from final-5 and its sign-off runs, listed with their commits in
+The design is not signed off, and one item is open: the transmit window,
+which has missed in four attempts (see Open items). One `make signoff` from a
+clean checkout of commit 4a159c4 (runs synth-7 to final-7, sign-off run
+signoff-7, 2 h 15 min, peak 26.0 GB) ends SIGNOFF OPEN: every check passes
+except the transmit window's slack items, each under its row in
+`signoff/pending`, and every own check passes. The second closing run before
+it (commit 9debe61, final-6) closed the outline and the hold of the read-lane
+inputs in shift mode, and recorded the figures that the record check holds
+(signoff-6, `runs/signoff.csv`). Release 1.1 hands final-7 to integration
+(tag `v1.1`), with its release note and the integration notes in `doc/`;
+release 1.0 (tag `v1.0`) handed off final-5. The figures below come from
+final-7 and signoff-7, and every run is listed with its commit in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 50,036 synthesized; 53,779 placed at the end (taps, tree, repair) | signoff-3 |
-| Throughput | 1000 half-bursts per 1000 cycles | 1000 | signoff-3, workload |
-| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | signoff-3, drift |
-| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways, RTL and both netlists | signoff-3, drift and gatesim |
-| Setup at SS, routed | met in both modes | core_clk met; transmit pins -6.4 ps (SS), -2.8 ps (TT), -1.6 ps (FF); shift +652.4 ps | signoff-3 |
-| Hold at SS and FF | met | transmit pins -17.7 ps (SS), -1.6 ps (TT); read-lane inputs in shift mode -4.1 ps (FF, 31 endpoints); every other path met | signoff-3 |
-| Transmit pins | within ±40 ps of tx_clk, both corners | missed at SS and FF, per device in `runs/lane_pins.rst` | signoff-3, final-5 lane table |
-| Read lanes | valid 170 ps either side of each rx_clk edge | setup +135.5 ps, hold +56.0 ps worst at SS | final-5, lane table |
-| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 299.3 ps and 49.0 ps, FF 203.1 ps and 39.8 ps | final-5, clock report |
-| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 134.4 and 134.1 ps, skew 13.4 and 10.2 ps; FF 84.3 and 87.0 ps, 12.7 and 8.4 ps | final-5, clock report |
-| Port registers | within 50 ps of their clock's mean | 28.9 ps worst (rx_clk0, SS) | signoff-3 |
-| Clock-pin slew at TT | 60 ps at most | 47.3 ps | signoff-3 |
-| Signal slew, capacitance, fanout | Liberty's limits | met at every corner | signoff-3 |
-| SLVT share | 28% of cells at most | 3.91% | final-5, cell report |
-| Outline | die 27,130 um² (frozen) | 27,100.9 um² (201.150 x 134.730 um), missed | signoff-3 |
-| Utilisation | 53% at the start | 57.4% placed, 59.3% final (cells, taps and macros over the core) | place-5, signoff-3 |
-| Static IR drop | 3% per rail | 1.19% (8.3 mV) VDD, 1.12% VSS at 98.0 mW, fed over the 19 M7 pin shapes of each rail; macro power as the specification states it | signoff-3 |
-| DRC and LVS | clean | DRC: no marker beyond the 16 rules that stock blocks break, on the 59 of 294 windows that the deck ran on. LVS: metal and vias traced to the cell pins (the kit has no LVS deck), macros as their LEF pins | signoff-3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-3 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | signoff-3 |
-| Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all runs pass | signoff-3 |
-| Equivalence | final netlist to synthesis | 12,227 of 12,227 registers | signoff-3 |
+| Cells | about 50,000 (limit 100,000) | 50,036 synthesized; 54,176 placed at the end (taps, tree, repair) | signoff-7 |
+| Throughput | 1000 half-bursts per 1000 cycles | 1000 | signoff-7, workload |
+| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | signoff-7, drift |
+| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways, RTL and both netlists | signoff-7, drift and gatesim |
+| Setup at SS, routed | met in both modes | core_clk +5.7 ps; transmit pins -6.7 ps (SS), -2.7 ps (TT), -2.7 ps (FF); shift +644.9 ps | signoff-7 |
+| Hold at SS and FF | met | transmit pins -14.4 ps (SS), met at TT and FF; every other path met, worst +1.7 ps (read-lane input, shift, FF) | signoff-7 |
+| Transmit pins | within ±40 ps of tx_clk, both corners | missed at SS and FF, per device in `runs/lane_pins.rst` | signoff-7, final-7 lane table |
+| Read lanes | valid 170 ps either side of each rx_clk edge | setup +67.4 ps, hold +62.2 ps worst at SS | final-7, lane table |
+| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 304.3 ps and 61.4 ps, FF 208.3 ps and 52.8 ps | final-7, clock report |
+| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 136.8 and 132.2 ps, skew 16.0 and 13.9 ps; FF 86.4 and 83.8 ps, 16.1 and 11.9 ps | final-7, clock report |
+| Port registers | within 50 ps of their clock's mean | 40.9 ps worst (core_clk, SS) | signoff-7 |
+| Clock-pin slew at TT | 60 ps at most | 51.7 ps | signoff-7 |
+| Signal slew, capacitance, fanout | Liberty's limits | met at every corner | signoff-7 |
+| SLVT share | 28% of cells at most | 3.78% | final-7, cell report |
+| Outline | die 27,130 um² (frozen) | 27,130.0 um² (201.366 x 134.730 um) | signoff-7 |
+| Utilisation | 53% at the start | 52.9% synthesized, 57.4% placed, 59.4% final (cells, taps and macros over the core) | place-7, signoff-7 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV) VDD, 0.97% VSS at 98.2 mW, fed over the 19 M7 pin shapes of each rail; macro power as the specification states it | signoff-7 |
+| DRC and LVS | clean | DRC: no marker beyond the 15 rules that stock blocks break, on the 59 of 294 windows that the deck ran on. LVS: metal and vias traced to the cell pins (the kit has no LVS deck), macros as their LEF pins | signoff-7 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-7 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | signoff-7 |
+| Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all runs pass | signoff-7 |
+| Equivalence | final netlist to synthesis | 12,227 of 12,227 registers | signoff-7 |
 
-The first full pass (final-3, signoff-1 and signoff-2, commit 4900783) and
-every run between are in `runs/runs.rst`. Against it the closing run removed
-the misses of core setup, signal slew, clock-pin slew, port skew and rx_clk1
-insertion, and cut the hold cells from 5,892 to 1,137.
+The first full pass (final-3, signoff-1 and signoff-2, commit 4900783), the
+first closing run (final-5, signoff-3 and signoff-4, commit 76467eb, the
+database of release 1.0), the second (final-6, signoff-5 and signoff-6,
+commit 9debe61) and every run between are in `runs/runs.rst`.
+Against the first full pass the closing runs removed the misses of core
+setup, signal slew, clock-pin slew, port skew, rx_clk1 insertion, the
+outline and the shift-mode hold of the read-lane inputs, and cut the hold
+cells from 5,892 to 1,289.
 
 ## RTL freeze
 
@@ -142,19 +146,13 @@ does not apply it, since the closing run left nothing that it repairs.
 
 ## Open items
 
-Each miss below stands in `signoff/pending` with its figure.
+The miss below stands in `signoff/pending` with its figures.
 
-- The transmit window (signoff-3: setup -6.4 ps at SS, -2.8 ps at TT, -1.6 ps
-  at FF; hold -17.7 ps at SS, -1.6 ps at TT). Four attempts are recorded. The
-  5% derate on the launch path after the lane buffer, the XNOR's arc
-  asymmetry and the device buffers take more than the 42 ps that the window
-  leaves after uncertainty.
-- Hold of the read-lane inputs in shift mode (signoff-3: -4.1 ps at FF on 31
-  inputs, -0.8 ps at TT). The flow repairs hold in its functional view, where
-  these inputs have the pin window's 170 ps.
-- The outline (signoff-3: die 27,100.9 um² against the frozen 27,130). The
-  floorplan sizes the core from the synthesized area, which the transmit lane
-  changes moved, instead of taking the frozen outline.
+- The transmit window (signoff-7: setup -6.7 ps at SS, -2.7 ps at TT, -2.7 ps
+  at FF; hold -14.4 ps at SS). Four attempts are recorded. The 5% derate on
+  the launch path after the lane buffer, the XNOR's arc asymmetry and the
+  device buffers take more than the 42 ps that the window leaves after
+  uncertainty.
 
 Noticed and not yet acted on:
 
@@ -169,3 +167,20 @@ Noticed and not yet acted on:
   the integration notes).
 - `flow/load.tcl` writes to `build/flow` whatever FLOW_DIR says when a stage
   does not source `flow/corners.tcl`, as placement does.
+- The shift-mode hold repair of the read-lane inputs takes the slowest delay
+  cells, which cost the read lanes about 68 ps of functional setup margin at
+  SS (67.4 ps are left). Its worst input, rx_data0[57], got no cell because
+  its global-route estimate was above the 10 ps margin, and kept 1.7 ps at FF
+  in final-7 (3.2 ps in final-6).
+- Two clean runs of the same flow (final-6 and final-7) placed every cell
+  alike, but the tree stage named 91 buffers and their nets with numbers one
+  apart, so the nets reached detailed routing in another order and the
+  routes differ. The cause of the numbering was not traced. Core setup at SS
+  came out +0.7 ps in final-6 and +5.7 ps in final-7, and the read-lane input
+  hold at FF +3.2 and +1.7 ps. Figures with less slack than that spread can
+  go either way from run to run.
+- 518 hold cells remain on scan links between leaf buffers under one clock
+  gate. The tree stage added 895 hold cells in final-6 and final-7 against
+  219 in final-5, from the same scripts.
+- The ECO stage's last change (delay cells barred from repair_design) has not
+  been routed.
