@@ -23,3 +23,4 @@ one half-burst of 320 bits per core cycle and never stalls.
    integration
    design_review
    release-1.0
+   release-1.1

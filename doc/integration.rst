@@ -269,8 +269,8 @@ check the top reads each copy's netlist and SPEF in place of the model.
 Liberty models are written for func and shift, at SS and FF, one corner and
 mode a session. They carry no on-chip variation, because the tool sets the
 constraints' 5% derates aside, so against the block's own derated timing they
-are optimistic by up to the figures below (final-6, functional mode, run
-views-6). The top carries these as margin on the block's port paths. The
+are optimistic by up to the figures below (final-7, functional mode, run
+views-7). The top carries these as margin on the block's port paths. The
 rx_data figures grew from 6.5 and 4.3 ps in release 1.0, because the delay
 cells of the shift-mode hold repair lie on these paths and are derated too.
 
@@ -279,13 +279,13 @@ cells of the shift-mode hold repair lie on these paths and are derated too.
    ==========================  =====  =====
    Arcs                        SS     FF
    ==========================  =====  =====
-   rx_data setup and hold      10.2   6.0
-   cmd_valid, cmd_data         22.1   13.6
+   rx_data setup and hold      10.1   6.0
+   cmd_valid, cmd_data         22.1   13.7
    rec_ready                   27.8   16.8
    cfg inputs                  21.1   12.7
    tx_data and tx_clk outputs  19.1   11.9
-   rec_valid, rec_data         27.0   16.3
-   cfg_rdata, cfg_ack          14.0   8.2
+   rec_valid, rec_data         26.8   16.2
+   cfg_rdata, cfg_ack          13.9   8.2
    ==========================  =====  =====
 
 The view check compares each model with flat timing of the netlist and its

@@ -522,6 +522,16 @@ A dash marks a figure that the stage does not produce.
      - 0
      - 9,134.7
      - `Second closing run`_
+   * - views-7
+     - 4a159c4 scripts on the database of final-7
+     - hand-off views and their check, PASS
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Hand-off views`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

@@ -228,3 +228,16 @@ The largest difference between a model and flat timing was again 1.01 ps
 (rec_data at SS). Against derated flat timing the rx_data arcs are now
 optimistic by up to 10.2 ps at SS (6.5 ps on final-5), since the delay cells
 of the shift-mode hold repair lie on those paths.
+
+``make views`` on final-7, the database of release 1.1 (run views-7, commit
+4a159c4), built every view and passed its check in 12 min 18 s, and
+``make views-bad`` rejected both broken inputs:
+
+.. code-block:: text
+
+   check views: PASS
+   check views: pin cmd_valid: LEF {M4 0 115176 300 115200}, database {M4 0 114096 300 114120}
+   check views: func_SS: rx_data0[5] rx_clk0 setup_rising rise model 18.98 ps, flat -6.02 ps
+
+Against derated flat timing the rx_data arcs are optimistic by up to 10.1 ps
+at SS and 6.0 ps at FF on final-7.
