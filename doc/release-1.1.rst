@@ -5,10 +5,11 @@ Release 1.1
 Release 1.1 of ROTANEV-CSE is the second hand-off of the block to chip
 integration, and replaces release 1.0. Its design database is final-7, which
 ``make signoff`` built from a clean checkout of commit 4a159c4. The release
-is the commit tagged ``v1.1``. No flow stage input changed between 4a159c4
-and the release commit, so ``make signoff`` there runs the same flow. Two
-runs of that flow placed every cell alike but did not route alike (see the
-run records), so a rebuilt database can differ a little from final-7.
+is commit da45da2, tagged ``v1.1``, on which .ci/run passed in 6 min. No flow
+stage input changed between 4a159c4 and the release commit, so
+``make signoff`` there runs the same flow. Two runs of that flow placed every
+cell alike but did not route alike (see the run records), so a rebuilt
+database can differ a little from final-7.
 
 Changes from release 1.0
 ========================
