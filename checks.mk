@@ -1,6 +1,6 @@
 CHECKS_DIR := build/checks
 
-.PHONY: checks scan-shift reset-xcheck cell-report hold-report checks-bad scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad
+.PHONY: checks scan-shift reset-xcheck cell-report hold-report checks-bad scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad check-bad
 
 checks: scan-shift reset-xcheck cell-report
 
@@ -14,7 +14,7 @@ cell-report: $(FLOW_DIR)/3_place.odb
 	DATABASE=$< openroad -threads 1 -no_splash -exit scripts/cell_report.tcl
 
 # Each check must reject its bad input, and for the expected reason.
-checks-bad: scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad
+checks-bad: scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad check-bad
 
 scan-shift-bad: scan-shift
 	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_cut.v si
@@ -42,6 +42,14 @@ cell-report-bad: $(FLOW_DIR)/3_place.odb
 	DATABASE=$< OUTPUT=$(CHECKS_DIR)/slvt_heavy.odb openroad -threads 1 -no_splash -exit tests/cases/cell_report_slvt.tcl
 	DATABASE=$(CHECKS_DIR)/slvt_heavy.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl > $(CHECKS_DIR)/slvt_heavy.log; test $$? -eq 1
 	grep -m 1 "cells FAIL: SLVT share" $(CHECKS_DIR)/slvt_heavy.log
+
+# The floorplan check must refuse a database from outside its build folder.
+check-bad: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	cp $< $(CHECKS_DIR)/foreign.odb
+	FLOW_DIR=$(FLOW_DIR) DATABASE=$(CHECKS_DIR)/foreign.odb openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/foreign.log 2>&1; test $$? -eq 1
+	grep -m 1 "check FAIL flow_dir" $(CHECKS_DIR)/foreign.log
 
 # The bench runs on a copy of the sources with a third stage in each lane's reset synchroniser.
 bench-bad:

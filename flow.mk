@@ -3,7 +3,7 @@ FLOW_LIB     := $(FLOW_DIR)/lib
 FLOW_STAMPS  := $(FLOW_DIR)/stamps
 FLOW_THREADS := 4
 ASAP7_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-OPENROAD     := openroad -threads $(FLOW_THREADS) -no_splash -exit
+OPENROAD     := FLOW_DIR=$(FLOW_DIR) openroad -threads $(FLOW_THREADS) -no_splash -exit
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ifeq ($(strip $(RTL_FILES)),)
@@ -48,7 +48,7 @@ $(FLOW_LIB)/views.done:
 	touch $@
 
 $(FLOW_DIR)/1_synth.v: $(call flow_inputs,$(RTL_FILES) flow/synth.tcl flow/cse/setup.tcl) $(FLOW_LIB)/views.done
-	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_DIR)/1_synth.log -c flow/synth.tcl
+	FLOW_DIR=$(FLOW_DIR) RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_DIR)/1_synth.log -c flow/synth.tcl
 
 $(FLOW_DIR)/2_floorplan.odb: $(call flow_inputs,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/cse/floorplan.tcl \
     flow/cse/pdn.tcl flow/scan_replace.tcl $(FLOW_COMMON)) $(FLOW_LIB)/views.done

@@ -1,8 +1,3 @@
-if {[info exists ::env(FLOW_DIR)]} {
-    set out $::env(FLOW_DIR)
-    set lib_dir $out/lib
-}
-
 # views at SS and FF
 # Once corners are defined the timer takes no view without one, so every
 # view is read for each corner.

@@ -1,5 +1,8 @@
 source flow/cse/setup.tcl
 set out build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set out $::env(FLOW_DIR)
+}
 set lib_dir $out/lib
 set platform $::env(FLOW_HOME)/platforms/asap7
 

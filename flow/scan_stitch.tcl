@@ -104,14 +104,19 @@ proc prune {net} {
     foreach inst $drivers {
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
+                lappend inputs [[$iterm getNet] getName]
             }
         }
         odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        prune $input
+
+    # in name order, not address order, so that the database repeats
+    foreach name [lsort -unique $inputs] {
+        set input [[ord::get_db_block] findNet $name]
+        if {$input ne "NULL"} {
+            prune $input
+        }
     }
 }
 

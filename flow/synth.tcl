@@ -2,6 +2,9 @@ yosys -import
 
 source flow/cse/setup.tcl
 set out build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set out $::env(FLOW_DIR)
+}
 file mkdir $out/reports
 set lib_dir $out/lib
 

@@ -1,5 +1,13 @@
 source flow/cse/setup.tcl
-read_db $::env(DATABASE)
+
+# A database from another build folder would be checked in place of this one.
+set folder [file normalize $::env(FLOW_DIR)]
+set database [file normalize $::env(DATABASE)]
+if {[string first $folder/ $database] != 0} {
+    puts "check FAIL flow_dir: $database is not under $folder"
+    exit 1
+}
+read_db $database
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,13 +9,16 @@ set feedback_buffer BUFx2_ASAP7_75t_L
 # device. The lane buffer is fed three levels above the leaf that held most
 # of them, since the falling flops see the slower falling edge of the tree.
 foreach lane {0 1} {
-    set launch {}
+    # The flops are taken in name order. Sorted as objects they came in
+    # the order of their addresses, which changes from run to run, and the
+    # buffers below are numbered in that order.
+    set by_name {}
     foreach port [get_ports "tx_data$lane\[*\] tx_clk$lane"] {
         foreach flop [launch_flops [[sta::sta_to_db_port $port] getNet]] {
-            lappend launch [$flop findITerm CLK]
+            dict set by_name [$flop getName] [$flop findITerm CLK]
         }
     }
-    set launch [lsort -unique $launch]
+    set launch [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     if {[llength $launch] != 162} {
         stop "lane $lane: [llength $launch] launch flops, not 162"
     }
