@@ -80,3 +80,70 @@ LOG_DROPS are not exercised, trim 2 is never reached in the phases run, latency
 is measured in zero-delay simulation without insertion or output delays, scan
 and test_mode are not driven, and gate-level simulation has run on the
 synthesized netlist only.
+
+Mutant 27 and machine load
+==========================
+
+In the default draw, every mutants run but one proved mutant 27 equivalent
+and drew mutant 30 in its place, which the descriptors run catches (30 of 30).
+The one other run was made while other flow runs shared the machine, and it
+reported mutant 27 as the only survivor (29 of 30).
+
+Mutant 27 sets bit 0 of ``write_place`` to 1 in one of the 62 adders of
+``write_place + 6'd1`` that Yosys keeps, the one that feeds only
+``write_span[47]``. The changed sum is one too high only when ``write_place``
+is even, and the compare with 47 then differs only for ``write_place`` values
+of 45, which is odd, and 62, which the latency floor of 4 rules out (the value
+lies between 2 and 61). The mutant therefore changes no output, and no test can
+catch it. Signoff's proof shows this, but each proof may use only 20 s of
+processor time (``prlimit --cpu=20`` in the command line that the run records
+beside the proof, where the command's help speaks of about a minute), and the
+configuration does not set that limit (patience scales the wall-clock
+time-outs alone). The proof of mutant 27 takes 14 to 17 s,
+about 8 s of it in signal correspondence on the whole design, so a busy
+machine can push it over the limit. The prover is then stopped and the mutant
+counts as a survivor. The proof log of the run with the survivor ends inside
+the induction step:
+
+.. code-block:: text
+
+   No output failed in 6 frames.  Time =     0.14 sec
+   Reached limit on the number of timeframes (8).
+
+The complete proofs end with ``Networks are equivalent.`` The proof command
+that the runs record, repeated alone, took 13.8 s of processor time at a load
+average of 4 and 17.3 s beside 15 busy loops.
+
+Neither the bench nor the configuration can remove this dependence, because
+the mutant changes nothing that a test can see and the limit belongs to the
+command. The bench and the configuration were left unchanged. Either verdict
+passes the bar (30 or 29 of 30 against 26), and the control-logic draw does
+not contain mutant 27.
+
+Runs mutants-2 and mutants-3 (commit e63063e, ``signoff run --only
+lock,design,bench,mutants`` on three cores) show the same verdict and the same
+catching run for every mutant, once on the machine as idle as it was and once
+with 15 busy loops added to the flow runs:
+
+.. table:: Mutants with and without load
+
+   ====================================  ===============  ===================
+   Figure                                mutants-2        mutants-3
+   ====================================  ===============  ===================
+   Load average, 1 min, during the run   4.3 to 10.7      13.8 to 38.4
+   Other work on the machine             flow runs in     flow runs and
+                                         the last minute  15 busy loops
+   Mutants check                         342 s            758 s
+   All modules                           30 of 30         30 of 30
+   Control logic                         20 of 20         20 of 20
+   Proved equivalent and redrawn         3, 27, 90, 99    3, 27, 90, 99
+   Mutant 27, eleven bench runs          about 56 s       about 174 s
+   Mutant 27, proof (processor time)     at least 16.7 s  at least 13.5 s
+   Mutant 27, proof (wall clock)         16.7 s           32.9 s
+   Bench                                 17 of 17         17 of 17
+   ====================================  ===============  ===================
+
+The processor times of the proofs were sampled every 0.2 s from outside the
+command, so they are lower bounds. Neither run reproduced the survivor. Run
+coverage-2 (commit e63063e) reached 98.0% of lines (833 of 850) and 95.8% of
+branches (294 of 307).
