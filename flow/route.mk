@@ -1,6 +1,6 @@
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/cse/clock.tcl
 
-.PHONY: cts route final eco clock-report final-picture floorplan-picture
+.PHONY: cts route final eco clock-report clock-report-bad final-picture floorplan-picture
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -8,14 +8,22 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 
 # clock targets on the final database, one corner a session
-# The final stage's SPEF is read, because extraction in a session that reads
-# the routed database back gave clock arrivals 50 to 95 ps short of it.
+# The report reads the final stage's SPEF, which is sign-off's extraction to
+# the byte, and stops on a routed net without parasitics.
 clock-report: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
 	for corner in SS FF; do \
 	  CORNER=$$corner DATABASE=$< SPEF=$(FLOW_DIR)/6_final.spef $(ROUTE_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1 \
 	    || { tail -12 $(FLOW_DIR)/clock_report_$$corner.log; exit 1; }; \
 	  grep -A20 "^clock report:" $(FLOW_DIR)/clock_report_$$corner.log; \
 	done
+
+# The report must refuse a SPEF that leaves out a routed clock net.
+clock-report-bad: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/spef_drop_net.py $(FLOW_DIR)/6_final.spef $(CHECKS_DIR)/clock_net_dropped.spef
+	CORNER=SS DATABASE=$< SPEF=$(CHECKS_DIR)/clock_net_dropped.spef $(ROUTE_RUN) scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clock_net_dropped.log 2>&1; test $$? -eq 1
+	grep -m 1 "clock report: 1 of .* routed nets have no parasitics" $(CHECKS_DIR)/clock_net_dropped.log
 
 # Run-time copies of the kit's Liberty at FF, made as the SS copies are
 $(FLOW_LIB)/views_ff.done:

@@ -2,6 +2,31 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/cse/clock.tcl
 
+# Every driver of a routed net must be annotated, or its wire is timed as absent.
+proc routed_nets_annotated {tool} {
+    set scene [sta::cmd_scene]
+    set routed 0
+    set bare {}
+    foreach net [get_nets *] {
+        if {[[sta::sta_to_db_net $net] getWire] eq "NULL"} {
+            continue
+        }
+        incr routed
+        set pins [$net connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[$pin is_driver] && ![sta::parasitics_annotated $pin $scene]} {
+                lappend bare [get_full_name $net]
+            }
+        }
+        $pins finish
+    }
+    if {[llength $bare]} {
+        stop "$tool: [llength $bare] of $routed routed nets have no parasitics, first: [lrange $bare 0 2]"
+    }
+    puts "$tool: $routed routed nets annotated"
+}
+
 # One corner a session, because with two corners loaded the timer mixes their
 # latencies on generated and forwarded clocks. The database comes from
 # DATABASE, and the parasitics from SPEF, else from the routed wires, else from
@@ -43,10 +68,18 @@ proc open_measurement {tool estimates} {
         if {[catch {read_spef $::env(SPEF)} message]} {
             stop "$tool: $message"
         }
+        routed_nets_annotated $tool
         return "read from $::env(SPEF)"
     }
+
+    # extract_parasitics fills the database only, and the timer would see
+    # every wire as absent, so the extraction is written out and read back.
     if {$routed} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set spef [file rootname $::env(DATABASE)]_${corner}_measured.spef
+        write_spef $spef
+        read_spef $spef
+        routed_nets_annotated $tool
         return "extracted from the routed wires"
     }
     if {$guided && "global" in $estimates} {
