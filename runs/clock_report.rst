@@ -136,8 +136,7 @@ the figures of the SPEF (run clock-7e, SS):
 
 .. code-block:: text
 
-   clock report: 54891 routed nets annotated
-   clock report: 6_final.odb at SS, parasitics extracted from the routed wires
+   clock report: 6_final.odb at SS, parasitics extracted from the routed wires, 54891 routed nets annotated
    core_clk SS  insertion 242.9 to 304.3 ps (limit 350) over 9246 sinks, skew 61.4 ps (limit 80) over 9246 sinks  pass
    rx_clk0  SS  insertion  60.3 to 136.8 ps (limit 150) over 1448 sinks, skew 16.0 ps (limit 30) over 160 sinks  pass
 

@@ -24,7 +24,7 @@ proc routed_nets_annotated {tool} {
     if {[llength $bare]} {
         stop "$tool: [llength $bare] of $routed routed nets have no parasitics, first: [lrange $bare 0 2]"
     }
-    puts "$tool: $routed routed nets annotated"
+    return $routed
 }
 
 # One corner a session, because with two corners loaded the timer mixes their
@@ -68,8 +68,8 @@ proc open_measurement {tool estimates} {
         if {[catch {read_spef $::env(SPEF)} message]} {
             stop "$tool: $message"
         }
-        routed_nets_annotated $tool
-        return "read from $::env(SPEF)"
+        set count [routed_nets_annotated $tool]
+        return "read from $::env(SPEF), $count routed nets annotated"
     }
 
     # extract_parasitics fills the database only, and the timer would see
@@ -79,8 +79,8 @@ proc open_measurement {tool estimates} {
         set spef [file rootname $::env(DATABASE)]_${corner}_measured.spef
         write_spef $spef
         read_spef $spef
-        routed_nets_annotated $tool
-        return "extracted from the routed wires"
+        set count [routed_nets_annotated $tool]
+        return "extracted from the routed wires, $count routed nets annotated"
     }
     if {$guided && "global" in $estimates} {
         estimate_parasitics -global_routing
