@@ -241,3 +241,171 @@ of the shift-mode hold repair lie on those paths.
 
 Against derated flat timing the rx_data arcs are optimistic by up to 10.1 ps
 at SS and 6.0 ps at FF on final-7.
+
+
+Views of release 1.2
+====================
+
+Run views-8 built the views of final-7 again with the scripts of release
+1.2 (working tree on commit e63063e), on a copy of the final database
+(6_final.odb, GDS, SPEF and Liberty copies) with ``FLOW_DIR`` and
+``VIEWS_DIR`` pointing at that copy. ``make views`` was given ``-o`` for
+6_final.odb and 6_final.gds, so that it ran no flow stage. It built and
+checked every view in 11 min 49 s, and ``make views-bad`` took 88 s. A run
+of the same scripts just before it gave the same check lines in 12 min 2 s.
+The release adds four things to the views and to their check.
+
+- The SDC views stand alone. scripts/views_sdc.tcl reads the block's
+  constraints with the sign-off helper on the timing netlist and SPEF, with
+  SS and FF loaded, and writes each constraint as it was applied, with its
+  written reason. Port delays keep the helper's ``-reference_pin``, since a
+  number in ps holds one corner only (278.7 ps at SS against 184.9 ps at FF
+  for core_clk).
+- The models carry the derates. write_timing_model sets the derates of the
+  constraints aside, so each model session sets every cell and wire delay of
+  its graph to the derated value first. A second, early model gives the
+  delay arcs their early values for the top's hold.
+- The models relate tx_clk0 and tx_clk1 to core_clk, by
+  scripts/views_forwarded_clocks.py on the written Liberty.
+- cse.v is the timing netlist without fillers and taps, cse_lvs.v the LVS
+  netlist with every cell and the supply connections.
+
+Derates
+-------
+
+The first build read the derated delays back as SDF (write_sdf, every
+minimum scaled by 0.95 and maximum by 1.05, read_sdf). The check then failed
+on a few arcs by up to 1.79 ps (rec_ready hold at SS) against 0.1 ps
+allowed. The SDF reader had not matched some conditional IOPATH entries,
+those whose condition has no inverted input:
+
+.. code-block:: text
+
+   [WARNING STA-0191] ... cell OAI21x1_ASAP7_75t_L IOPATH B -> Y not found.
+   [WARNING STA-0191] ... cell OA211x2_ASAP7_75t_L IOPATH B -> Y not found.
+
+Those arcs kept the value of the unconditional entry before them, which the
+reader applies to every condition. Switching the default arcs off
+(``sta_cond_default_arcs_enabled``) cut the model from 2,638 to 1,526 arcs
+and was dropped. The session now sets each arc's minimum and maximum delay
+in the graph itself (``sta::set_arc_delay``, 925,530 arcs), and every setup
+and hold arc then agreed with derated flat timing to 0.00 ps.
+
+The first early model was written with every maximum delay set to its
+early value. write_timing_model takes the latest path to an output, and
+the check, which holds the early arcs to the earliest arrival, failed by up
+to 79.7 ps (rec_valid at SS) and 8.7 ps (tx_data at SS). The session now
+moves each early table by the difference between the earliest and latest
+early arrival at its output, and the early arcs agree to 0.9 ps.
+
+Results
+-------
+
+The check's lines of views-8, with one group line of the late and of the
+early model at SS shown (every setup and hold group of the four late models
+came out at 0.00 ps):
+
+.. code-block:: text
+
+   check views: LEF 201.366 by 134.73 um, 566 pins, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP
+   check views: func_SS, 2634 arcs, 2520 compared
+     rec_data rising_edge         model - flat  -1.75 ps, derates in flat   24.22 ps
+   check views: func_SS_early, 2634 arcs, 2520 compared
+     rec_valid rising_edge        model - flat   0.87 ps, early - late flat -172.58 ps
+   check views: shift_SS, 2632 arcs, 2520 compared
+   check views: shift_SS_early, 2632 arcs, 2520 compared
+   check views: func_FF, 2634 arcs, 2520 compared
+   check views: func_FF_early, 2634 arcs, 2520 compared
+   check views: shift_FF, 2632 arcs, 2520 compared
+   check views: shift_FF_early, 2632 arcs, 2520 compared
+   check views: cse.v 54187 cells, 0 physical-only; cse_lvs.v 361121 cells with 306934 physical-only (FILLER_ASAP7_75t_L, FILLER_ASAP7_75t_SL, FILLERxp5_ASAP7_75t_L, FILLERxp5_ASAP7_75t_SL, TAPCELL_ASAP7_75t_L)
+   check views: cse_func.sdc, 2236 port slacks at SS and FF, largest difference from the constraints 0.00 ps
+   check views: cse_shift.sdc, 2240 port slacks at SS and FF, largest difference from the constraints 0.00 ps
+   check views: PASS
+
+.. table:: Model against flat timing with derates, before and after (ps, SS, functional mode)
+
+   ============================  =========================  =========================
+   Arcs                          views-7, no derates        views-8
+   ============================  =========================  =========================
+   rec_ready setup and hold      -27.8                      0.00
+   cmd_valid, cmd_data           -22.1                      0.00
+   tx_data outputs               -19.1                      -0.60
+   rec_valid, rec_data           -26.8                      -1.75
+   tx_clk from core_clk          no arc                     -0.85
+   ============================  =========================  =========================
+
+``make views-bad`` rejected each broken input for its own reason:
+
+.. code-block:: text
+
+   check views: pin cmd_valid: LEF {M4 0 115176 300 115200}, database {M4 0 114096 300 114120}
+   check views: func_SS: rx_data0[5] rx_clk0 setup_rising rise model 24.53 ps, flat -0.47 ps
+   check views: cse_func_helper.sdc line 6 names /opt/signoff: source /opt/signoff/sdc.tcl
+   check views: cse_func.sdc: cmd_valid setup slack at SS 370.11 ps, constraints 360.11 ps
+   check views: func_SS: tx_clk0 core_clk rising_edge rise model 389.57 ps, flat 370.42 ps
+   check views: func_SS: rec_ready core_clk setup_rising rise model 93.68 ps, flat 120.40 ps, 93.68 ps without derates: the arc carries no derate
+   check views: cse.v: 1 physical-only cells, first FILLER_added (FILLERxp5_ASAP7_75t_L)
+
+The sources of these inputs are tests/cases/views_move_pin.py,
+views_change_arc.py, views_source_helper.py (which also puts an
+at_mean_arrival back, reported on its own line), views_change_delay.py,
+views_change_forwarded_clock.py, views_underate_arc.py and
+views_add_filler.py.
+
+Reference pins
+--------------
+
+The SDC check loads both corners in one session, so that the constraints
+read with the helper pick the same reference registers as the views. Sign-off
+reads one corner a session and may pick others. On final-7, sessions with SS
+alone, FF alone and both picked these core_clk registers
+(u_cmd_monitor.entry[4].read_fields[24], entry[3].read_fields[10] and
+entry[3].read_fields[10]), whose latencies differ by 0.06 ps at SS. The
+largest difference is 0.44 ps for rx_clk1 at SS. A session with both corners
+mixes them in the latency of tx_clk0 and tx_clk1, so its transmit pin slacks
+(-182.7 ps of setup at SS) are not sign-off figures, while SS alone gave the
+sign-off's -6.7 ps. The check only needs both readings to agree.
+
+A top in OpenSTA with one copy of the func models (late as maximum and
+early as minimum library), tx_clk0 and tx_clk1 created on the copy's pins
+with core_clk at its core_clk pin as master, 5 fF on every pin and the
+transmit lanes' constraints traced both forwarded clocks through the
+models and timed all 160 transmit pins:
+
+.. table:: Transmit window through the models against the block's sign-off (ps)
+
+   ==========  ====================  ====================
+   Slack       models (views-8)      sign-off (signoff-7)
+   ==========  ====================  ====================
+   setup, SS   -30.9                 -6.7
+   hold, SS    -42.4                 -14.4
+   setup, FF   -21.0                 -2.7
+   hold, FF    -9.7                  met
+   ==========  ====================  ====================
+
+The models are pessimistic by 22 to 28 ps at SS, because a top cannot remove
+the pessimism of the core_clk path that a lane's clock and data arcs share
+inside the block. This top is a trial in a scratch folder, not part of the
+check.
+
+.. table:: Step times of make views (run views-8, on 4 threads)
+
+   =====================================  ==============  ============
+   Step                                   Time            Peak memory
+   =====================================  ==============  ============
+   netlists and abstract (side by side)   4 and 6 s       0.7 GB
+   SDC views, func and shift              98 and 100 s    1.7 GB
+   each model session (late and early)    97 to 115 s     1.7 GB
+   each flat timing session               243 to 267 s    1.0 GB
+   SDC check, constraints                 104 and 110 s   1.7 GB
+   SDC check, views                       46 and 48 s     1.5 GB
+   comparison                             7 s             0.9 GB
+   ``make views`` in all                  709 s
+   ``make views-bad``                     88 s
+   =====================================  ==============  ============
+
+Not checked: the GDS is still a copy and is not compared with the LEF. The
+LVS netlist is counted against the database but not traced. The clock tree
+arcs of the models are parsed but not compared, and neither are the arcs of
+the resets, scan and test ports. The SDC views were read by OpenSTA only.
