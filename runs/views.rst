@@ -409,3 +409,44 @@ Not checked: the GDS is still a copy and is not compared with the LEF. The
 LVS netlist is counted against the database but not traced. The clock tree
 arcs of the models are parsed but not compared, and neither are the arcs of
 the resets, scan and test ports. The SDC views were read by OpenSTA only.
+
+Release run
+===========
+
+Run views-9 built the views of final-9, the database of release 1.2, with
+``make views`` in the clean checkout of commit e245f65 that built it, right
+after its ``make signoff``. It took 18 min 35 s beside a detailed route and
+other work (views-8 took 11 min 49 s on a quieter machine), with a peak of
+1.7 GB, and passed:
+
+.. code-block:: text
+
+   check views: LEF 201.366 by 134.73 um, 566 pins, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP
+   check views: func_SS, 2634 arcs, 2520 compared
+     rec_data rising_edge         model - flat  -1.69 ps, derates in flat   24.29 ps
+   check views: func_SS_early, 2634 arcs, 2520 compared
+     rec_valid rising_edge        model - flat   0.87 ps, early - late flat -172.74 ps
+   check views: cse.v 54141 cells, 0 physical-only; cse_lvs.v 361240 cells with 307099 physical-only (FILLER_ASAP7_75t_L, FILLER_ASAP7_75t_SL, FILLERxp5_ASAP7_75t_L, FILLERxp5_ASAP7_75t_SL, TAPCELL_ASAP7_75t_L)
+   check views: cse_func.sdc, 2236 port slacks at SS and FF, largest difference from the constraints 0.00 ps
+   check views: cse_shift.sdc, 2240 port slacks at SS and FF, largest difference from the constraints 0.00 ps
+   check views: PASS
+
+Every setup and hold group of the four late models came out at 0.00 ps
+again, and the largest difference of a late output arc from derated flat
+timing was 1.69 ps (rec_data at SS). ``make views-bad`` then saw the check
+fail on each of its seven broken inputs:
+
+.. code-block:: text
+
+   check views: pin cmd_valid: LEF {M4 0 115176 300 115200}, database {M4 0 114096 300 114120}
+   check views: func_SS: rx_data0[5] rx_clk0 setup_rising rise model 25.18 ps, flat 0.18 ps
+   check views: cse_func_helper.sdc line 6 names /opt/signoff: source /opt/signoff/sdc.tcl
+   check views: cse_func.sdc: cmd_valid setup slack at SS 274.98 ps, constraints 264.98 ps
+   check views: func_SS: tx_clk0 core_clk rising_edge rise model 394.67 ps, flat 375.52 ps
+   check views: func_SS: rec_ready core_clk setup_rising rise model 98.61 ps, flat 125.76 ps, 98.61 ps without derates: the arc carries no derate
+   check views: cse.v: 1 physical-only cells, first FILLER_added (FILLERxp5_ASAP7_75t_L)
+
+The three broken models of views-bad are now written through one shared
+reader of the model's arcs (tests/cases/liberty_arcs.py). ``make views-bad``
+ran a second time on views-9 with that reader and gave the same seven lines. The transmit window through the models in a trial top was measured
+on views-8 only and was not repeated on views-9.

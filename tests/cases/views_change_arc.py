@@ -5,25 +5,14 @@
 import re
 import sys
 
-source, copy = sys.argv[1], sys.argv[2]
-with open(source) as handle:
-    lines = handle.read().split("\n")
+from liberty_arcs import arcs, read, write
 
-pin = None
-related = None
-kind = None
+source, copy = sys.argv[1], sys.argv[2]
+lines = read(source)
+
 changed = 0
-for number, line in enumerate(lines):
-    match = re.match(r'\s*pin\("([^"]+)"\)', line)
-    if match:
-        pin = match.group(1)
-    match = re.search(r'related_pin : "([^"]+)"', line)
-    if match:
-        related = match.group(1)
-    match = re.search(r"timing_type : (\w+)", line)
-    if match:
-        kind = match.group(1)
-    if (pin, related, kind) == ("rx_data0[5]", "rx_clk0", "setup_rising") and re.match(r"\s*rise_constraint", line):
+for number, line, arc in arcs(lines):
+    if arc == ("rx_data0[5]", "rx_clk0", "setup_rising") and re.match(r"\s*rise_constraint", line):
         values = lines[number + 1]
         match = re.search(r'values\("([-0-9.]+)"\)', values)
         if match:
@@ -32,5 +21,4 @@ for number, line in enumerate(lines):
 if changed != 1:
     sys.exit("views_change_arc: found %d setup arcs of rx_data0[5] in %s" % (changed, source))
 
-with open(copy, "w") as handle:
-    handle.write("\n".join(lines))
+write(copy, lines)

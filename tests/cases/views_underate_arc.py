@@ -6,6 +6,8 @@
 import re
 import sys
 
+from liberty_arcs import arcs, read, write
+
 source, figures, copy = sys.argv[1], sys.argv[2], sys.argv[3]
 underated = None
 with open(figures) as handle:
@@ -15,19 +17,10 @@ with open(figures) as handle:
             underated = float(words[4])
 if underated is None:
     sys.exit("views_underate_arc: no setup figure of rec_ready in " + figures)
-with open(source) as handle:
-    lines = handle.read().split("\n")
+lines = read(source)
 
-pin = None
-kind = None
 changed = 0
-for number, line in enumerate(lines):
-    match = re.match(r'\s*pin\("([^"]+)"\)', line)
-    if match:
-        pin = match.group(1)
-    match = re.search(r"timing_type : (\w+)", line)
-    if match:
-        kind = match.group(1)
+for number, line, (pin, related, kind) in arcs(lines):
     if (pin, kind) == ("rec_ready", "setup_rising") and re.match(r"\s*rise_constraint", line):
         match = re.search(r'values\("([-0-9.]+)"\)', lines[number + 1])
         if match:
@@ -36,5 +29,4 @@ for number, line in enumerate(lines):
 if changed != 1:
     sys.exit("views_underate_arc: found %d setup arcs of rec_ready in %s" % (changed, source))
 
-with open(copy, "w") as handle:
-    handle.write("\n".join(lines))
+write(copy, lines)
