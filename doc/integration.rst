@@ -9,9 +9,10 @@ and its register, record, clock, reset and test pins on the north edge. The
 ports and registers are specified in *ROTANEV-CSE interface* and the design in
 *ROTANEV-CSE specification*. The block is not signed off yet, and the items
 still open are listed in `Open items`_. Figures below name the run that made
-them (final-7 is the routed database of release 1.1 and signoff-7 the
-sign-off run on it, final-5 the database of release 1.0, final-3 and
-signoff-1 the first full pass).
+them (final-9 is the routed database of release 1.2, signoff-9 the sign-off
+run on it and views-9 its hand-off views, final-7 the database of release 1.1
+and signoff-7 its sign-off run, final-5 the database of release 1.0, final-3
+and signoff-1 the first full pass).
 
 Placement
 =========
@@ -42,7 +43,7 @@ their layer (24 nm on M4, 32 nm on M6). They take slots about 0.33 um apart
 that alternate between M4 and M6, with one empty slot after each device and two
 more after each lane. North pins are 0.3 um deep on M5, 0.912 um apart.
 
-.. table:: Pin order (final-7)
+.. table:: Pin order (final-9)
 
    =====  ======  ===============================================================================  ====================  =====
    Edge   Layer   Pins, south to north or west to east                                             Span (um)             Count
@@ -65,7 +66,7 @@ y 29.584 on M6, rx_clk1 at y 85.264 on M6, tx_clk1 at y 85.596 on M4).
 VDD and VSS each have 19 vertical M7 strips, 0.544 um wide, from y 1.071 to
 133.659 um at a pitch of 10.8 um. The VDD strips are centred at
 x = 3.752 + 10.8k um (k = 0 to 18), and each VSS strip lies 0.672 um west of
-its VDD strip (final-3 and final-7).
+its VDD strip (final-3 and final-9).
 
 Layers and keep-outs
 --------------------
@@ -125,18 +126,17 @@ master and edges 1, 2 and 3, as in the block's constraints.
    ==========================================  ==============  ==============  =========
    Figure                                      SS              FF              Run
    ==========================================  ==============  ==============  =========
-   core_clk, mean at the port registers        278.7           184.9           signoff-7
-   rx_clk0, mean at the port registers         121.7           75.0            signoff-7
-   rx_clk1, mean at the port registers         116.9           72.0            signoff-7
-   cfg_clk, mean at the port registers         81.3            53.0            signoff-7
-   core_clk insertion over all sinks           242.9 to 304.3  155.6 to 208.3  final-7
-   core_clk skew                               61.4            52.8            final-7
-   rx_clk0 insertion, latest sink              136.8           86.4            final-7
-   rx_clk1 insertion, latest sink              132.2           83.8            final-7
+   core_clk, mean at the port registers        281.6           187.2           signoff-9
+   rx_clk0, mean at the port registers         123.7           75.9            signoff-9
+   rx_clk1, mean at the port registers         118.0           72.9            signoff-9
+   cfg_clk, mean at the port registers         82.1            53.5            signoff-9
+   core_clk insertion over all sinks           250.5 to 309.9  162.0 to 212.7  final-9
+   core_clk skew                               59.4            50.7            final-9
+   rx_clk0 insertion, latest sink              138.4           86.5            final-9
+   rx_clk1 insertion, latest sink              132.2           83.7            final-9
    ==========================================  ==============  ==============  =========
 
-The tx_clk0 range runs from the early falling edge to the late rising edge,
-with derate. The budgets of the command, record and register ports count from
+The budgets of the command, record and register ports count from
 the mean clock arrival at the block's port registers. The top's core_clk tree
 must therefore reach each copy's core_clk pin earlier than its own registers on
 these ports by the block's mean arrival, so that the top's side keeps the 400
@@ -190,22 +190,22 @@ pin delays the clock against its data in the same way.
    Figure                                    SS                       FF
    ========================================  =======================  =======================
    rx_dataL valid around each rx_clkL edge   ±170 (obligation)        ±170 (obligation)
-   read-lane margin beyond it, setup, hold   67.4, 62.2               111.7, 93.3
+   read-lane margin beyond it, setup, hold   73.7, 62.9               116.8, 97.9
    tx_dataL against its tx_clkL edge         ±40 (specification)      ±40 (specification)
-   transmit, with 5% derate                  46.4 before, 16.7 after  23.0 before, 12.7 after
-   transmit, without derate                  32.6 before, 2.5 after   15.0 before, 4.4 after
+   transmit, with 5% derate                  46.5 before, 18.0 after  23.3 before, 12.5 after
+   transmit, without derate                  32.7 before, 3.8 after   15.4 before, 4.2 after
    ========================================  =======================  =======================
 
 The read margins and the transmit figures without derate come from the lane
-table on final-7. The derated transmit figures are the worst setup and hold
-slacks of signoff-7 turned into arrival times. With 30 ps of setup and 8 ps of
+table on final-9. The derated transmit figures are the worst setup and hold
+slacks of signoff-9 turned into arrival times. With 30 ps of setup and 8 ps of
 hold uncertainty, the constraints allow a data pin from 32 ps before to 10 ps
-after its clock. The transmit window is therefore missed by 6.7 ps (setup) and
-14.4 ps (hold) at SS and by 2.7 ps (setup) at FF. Until the window closes, the
+after its clock. The transmit window is therefore missed by 8.0 ps (setup) and
+14.5 ps (hold) at SS and by 2.5 ps (setup) at FF. Until the window closes, the
 top times the PHY's transmit receivers with the derated spread above.
 
-The transmit window holds at the pins only with the load of the constraints
-(5 fF) on each pin. Because tx_clkL is driven by a BUFx2 and each data pin by a
+The transmit figures above hold only with the load of the constraints (5 fF)
+on each pin. Because tx_clkL is driven by a BUFx2 and each data pin by a
 BUFx6f, extra load on the clock pin delays the clock more than the data. Each
 input of the block is timed with a BUFx4_ASAP7_75t_R driver and each output
 with 5 fF. The top drives each input at least as strongly and loads each output
@@ -279,8 +279,8 @@ Netlists
 
 The timing netlist leaves out every cell that carries no logic. Such cells
 are found in the database as masters without a signal pin or of a filler,
-tap or end-cap class. On final-7 they are 306,934 fillers and taps of five
-masters, so the timing netlist holds 54,187 cells against 361,121 in the LVS
+tap or end-cap class. On final-9 they are 307,099 fillers and taps of five
+masters, so the timing netlist holds 54,141 cells against 361,240 in the LVS
 netlist. The tie cells stay in both. The LVS netlist is written with the
 supply pins of every cell connected to VDD and VSS.
 
@@ -300,19 +300,19 @@ The command, record, register and scan ports, and the lanes in shift mode,
 are budgeted from the mean clock arrival at the block's port registers. The
 views give these delays with ``-reference_pin`` on the clock pin of the
 register nearest that mean at both SS and FF (for core_clk,
-u_cmd_monitor.entry[3].read_fields[10]), and not as a number. A reference
+u_cmd_monitor.entry[11].read_fields[17]), and not as a number. A reference
 pin follows the block's own clock tree at the corner, derate and clock
 driver that the reader applies, while a number holds one corner only. The
-mean core_clk arrival is 278.7 ps at SS and 184.9 ps at FF (signoff-7), so a
+mean core_clk arrival is 281.6 ps at SS and 187.2 ps at FF (signoff-9), so a
 delay resolved at SS would be 94 ps off at FF. A tool that times the block
 from its netlist and SPEF therefore reads the views as they are. In a top
 that uses the model, the register pins do not exist, and the port paths are
 timed through the model's arcs, which count from the block's clock pins.
 
 Sign-off reads the constraints one corner a session and takes the register
-nearest the mean at that corner, which can be another register. On final-7
-the latencies of the two choices differ by at most 0.06 ps for core_clk and
-cfg_clk, and by 0.38 ps for rx_clk0 and 0.44 ps for rx_clk1 (scan chains 0
+nearest the mean at that corner, which can be another register. On final-9
+the latencies of the two choices differ by at most 0.04 ps for core_clk and
+cfg_clk, and by 0.47 ps for rx_clk0 and 0.29 ps for rx_clk1 (scan chains 0
 to 3, and the read lanes in shift mode).
 
 Timing models
@@ -351,11 +351,12 @@ traces its latency through these arcs and times tx_data against tx_clk from
 the models alone. This was tried in OpenSTA on a top with one copy of the
 func models (late as maximum, early as minimum library), the generated
 clocks above, 5 fF on every pin and the transmit lanes' output delays,
-multicycle paths and uncertainty of the block's constraints (run views-8,
-the views of final-7 built for release 1.2). Both clocks were traced, and every data pin was timed against its
-clock, with a worst setup slack of -30.9 ps and hold slack of -42.4 ps at SS
-and -21.0 and -9.7 ps at FF, against -6.7 and -14.4 ps at SS in the block's
-sign-off (signoff-7). The models are that much more pessimistic because the
+multicycle paths and uncertainty of the block's constraints. The trial was
+run on views-8, the views of final-7, and was not repeated on final-9. Both
+clocks were traced, and every data pin was timed against its clock, with a
+worst setup slack of -30.9 ps and hold slack of -42.4 ps at SS and -21.0 and
+-9.7 ps at FF, against -6.7 and -14.4 ps at SS in the sign-off of the same
+database (signoff-7). The models are that much more pessimistic because the
 clock and data arcs of a lane are separate, so the top cannot remove the
 pessimism of the core_clk path that they share inside the block. The
 transmit window is therefore still judged on the block, in the lane table
@@ -376,37 +377,37 @@ top's load at the driver while flat timing puts it at the far end of the pin
 wire. An arc that equals the flat figure without derates is reported as
 such.
 
-.. table:: Models against derated flat timing, functional mode, largest difference (ps, run views-8)
+.. table:: Models against derated flat timing, functional mode, largest difference (ps, run views-9)
 
    ===========================  ==========  ==========  ===========  ===========  ===============
    Arcs                         late, SS    late, FF    early, SS    early, FF    derates, SS
    ===========================  ==========  ==========  ===========  ===========  ===============
    rx_data setup and hold       0.00        0.00        `-`          `-`          10.1
-   cmd_valid, cmd_data          0.00        0.00        `-`          `-`          22.1
-   rec_ready                    0.00        0.00        `-`          `-`          27.8
+   cmd_valid, cmd_data          0.00        0.00        `-`          `-`          24.8
+   rec_ready                    0.00        0.00        `-`          `-`          28.2
    cfg inputs                   0.00        0.00        `-`          `-`          21.1
-   tx_data                      -0.60       -0.51       -0.16        -0.26        18.3
-   tx_clk from core_clk         -0.85       -0.56       0.36         0.11         18.9
-   rec_valid, rec_data          -1.75       -1.31       0.87         -0.57        26.6
-   cfg_rdata, cfg_ack           -1.31       -0.93       0.54         -0.22        13.4
+   tx_data                      -0.67       -0.58       -0.22        -0.32        18.6
+   tx_clk from core_clk         -0.85       -0.56       0.36         0.11         19.1
+   rec_valid, rec_data          -1.69       -1.26       0.87         -0.53        26.9
+   cfg_rdata, cfg_ack           -1.34       -0.95       0.54         -0.23        13.7
    ===========================  ==========  ==========  ===========  ===========  ===============
 
 A negative figure in the late columns means that the model is optimistic for
 setup by that much, and a positive one in the early columns that it is
 optimistic for hold. The early model's setup and hold arcs are those of the
-late one. The last column is what the derates add to flat timing, by which the
-models of release 1.1, which carried no derates, were optimistic. The shift
-models agree with flat timing to the same figures.
+late one. The last column is what the derates add to flat timing, by which
+a model without derates, as in release 1.1, is optimistic. The shift models
+agree with flat timing to the same figures.
 
-.. table:: Earliest against latest arrival at the outputs, functional mode (ps, run views-8)
+.. table:: Earliest against latest arrival at the outputs, functional mode (ps, run views-9)
 
    ===========================  ======  ======
    Outputs                      SS      FF
    ===========================  ======  ======
-   tx_data                      55.9    35.3
-   tx_clk from core_clk         49.7    33.7
-   rec_valid, rec_data          172.6   92.0
-   cfg_rdata, cfg_ack           105.9   56.4
+   tx_data                      57.0    36.0
+   tx_clk from core_clk         50.5    34.5
+   rec_valid, rec_data          172.7   92.1
+   cfg_rdata, cfg_ack           107.6   57.1
    ===========================  ======  ======
 
 A top's hold checks on these outputs take the early model's values, which
@@ -417,9 +418,9 @@ with SS and FF loaded, the source command disabled and neither the helper,
 SIGNOFF_MODE nor ::clock_tree_built present. It fails on a view that names
 /opt/signoff or calls the helper. It then holds the worst setup and hold slack
 through every port at SS and at FF to those of constraints/cse.sdc read with
-the helper in the same setting, within 0.1 ps. On final-7 every port slack of
+the helper in the same setting, within 0.1 ps. On final-9 every port slack of
 both views equals that of the constraints (2,236 in func and 2,240 in shift,
-run views-8). With two corners loaded, OpenSTA mixes the corners in a
+run views-9). With two corners loaded, OpenSTA mixes the corners in a
 generated clock's latency, so the transmit pins' slacks of these sessions are
 not sign-off figures. The comparison needs only that both readings agree.
 Finally the check counts the cells of both netlists against the database and
@@ -428,7 +429,7 @@ fails on a physical-only cell in the timing netlist.
 Power
 =====
 
-.. table:: Power and static IR drop (signoff-7, estimates)
+.. table:: Power and static IR drop (signoff-9, estimates)
 
    ======================================  ======================
    Figure                                  Value
@@ -465,7 +466,7 @@ Falling-edge flops lead their chain. The scan flops have only a QN output and a
 chain inverts its data once per flop. scan_out is scan_in delayed by the chain
 length, and inverted when that length is odd.
 
-.. table:: Scan chains (final-7)
+.. table:: Scan chains (final-9)
 
    ==========================  ========  =====  ===============  ============
    Chains                      Clock     Flops  Falling at head  scan_out
@@ -488,15 +489,15 @@ test_mode makes each reset synchroniser pass its reset input straight
 through, and the tester holds both resets high so that the chains keep their
 contents. Chains 0 to 3 shift on rx_clk0 and rx_clk1, which come from the PHY
 in operation, and the top must drive those pins from the tester in shift
-mode. Shift mode has 644.9 ps of setup slack at SS, and its worst hold
-slack is 1.7 ps at FF, on a read-lane input that the tester drives in shift
-mode (signoff-7).
+mode. Shift mode has 642.5 ps of setup slack at SS, and its worst hold
+slack is 4.4 ps at FF, on a read-lane input that the tester drives in shift
+mode (signoff-9).
 
 Open items
 ==========
 
 The item below stands in the sign-off pending list with its figures.
 
-* The transmit window is missed by 6.7 ps of setup at SS, 2.7 ps at TT and
-  2.7 ps at FF, and by 14.4 ps of hold at SS (signoff-7). Until it closes,
+* The transmit window is missed by 8.0 ps of setup at SS, 3.8 ps at TT and
+  2.5 ps at FF, and by 14.5 ps of hold at SS (signoff-9). Until it closes,
   the top takes the derated spread in `Lanes and the PHY`_.

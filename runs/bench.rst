@@ -147,3 +147,19 @@ The processor times of the proofs were sampled every 0.2 s from outside the
 command, so they are lower bounds. Neither run reproduced the survivor. Run
 coverage-2 (commit e63063e) reached 98.0% of lines (833 of 850) and 95.8% of
 branches (294 of 307).
+
+The release run's sign-off (signoff-9, commit e245f65) ran its mutants check
+while a second ``make signoff`` routed beside it, and the proof of mutant 27
+was cut off again:
+
+.. code-block:: text
+
+   survivor 27 (all): rtl/cse_cmd_monitor.sv:128: u_cmd_monitor.write_place[0] stuck at 1 in 'write_place + 6'd1', in the logic of u_cmd_monitor.write_span (Yosys's $add, pin A, bit 0 of 6)
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+
+Its proof command ran under ``prlimit --cpu=20`` as before, although the
+configuration sets ``patience = 4``, so patience does not reach this limit.
+The sign-off run of repeat-9, the same commit and design on the same
+machine a little later, finished the proof and read 30 of 30. The verdict on
+mutant 27 therefore still depends on the load, and this stays open. The
+mutants check passes in either case.

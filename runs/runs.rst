@@ -532,6 +532,196 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Hand-off views`_
+   * - mutants-2
+     - e63063e
+     - mutants check on an idle machine, 30 of 30 and 20 of 20, mutant 27 proved equivalent
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+   * - mutants-3
+     - e63063e
+     - mutants check beside 15 busy loops (load 38), verdicts as mutants-2
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+   * - coverage-2
+     - e63063e
+     - coverage, 98.0% of lines and 95.8% of branches
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Bench and mutants`_
+   * - clock-7x, clock-7, clock-7e, clock-7d
+     - 4a159c4 and 408f70c, on final-7
+     - clock report with its own extraction, with the SPEF, with the extraction read back, and with a SPEF lacking one clock net
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Clock report parasitics`_
+   * - views-8
+     - e245f65 scripts on the database of final-7
+     - standalone SDC views, derated late and early models, netlists; check and views-bad PASS
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Hand-off views`_
+   * - cts-r1, cts-r2
+     - e63063e and 532ea96, from place-7
+     - two tree stages side by side at eight threads, before and after the name-order fix
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - grt-g1, grt-g2
+     - 532ea96, from cts-8
+     - two global-route steps at one thread, equal databases
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - place-8
+     - 532ea96 (make signoff, clean checkout)
+     - placement, identical to place-7
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - cts-8
+     - 532ea96
+     - clock tree and repair, same cells as cts-7
+     - +26.4 (flow view)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - grt-8
+     - 532ea96
+     - global route and repair, shift-mode hold repair (113 delay cells)
+     - +27.2 (flow view)
+     - 0.0
+     - +10.0
+     - 0
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - route-8
+     - 532ea96
+     - detailed route, 5 iterations, 66 min
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - `-`
+     - `Repeatable flow runs`_
+   * - final-8
+     - 532ea96
+     - fill, SPEF, GDS
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,129.6
+     - `Repeatable flow runs`_
+   * - signoff-8
+     - 532ea96 (make signoff, clean checkout, 2 h 06 min, 25.2 GB)
+     - full sign-off run, OPEN (transmit window only), own checks pass
+     - -8.0 (tx, SS); core +1.6
+     - `-`
+     - -14.5 (tx, SS); shift +4.4 (FF)
+     - 0
+     - 0
+     - 9,129.6
+     - `Repeatable flow runs`_
+   * - repeat-8
+     - 532ea96 (second clean checkout)
+     - a second ``make signoff`` beside final-8; equal to it through the tree stage and in the global-route design, later stages not compared
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - final-9
+     - e245f65 (make signoff, clean checkout)
+     - synthesis to fill, SPEF and GDS, each stage database equal to final-8's where compared; database of release 1.2
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,129.6
+     - `Repeatable flow runs`_
+   * - signoff-9
+     - e245f65 (make signoff, clean checkout, 2 h 20 min, 25.5 GB)
+     - full sign-off run, OPEN (transmit window only), own checks pass, every timing, power and layout figure as in signoff-8, mutants 29 of 30 (mutant 27 cut off); the pending rows and the README quote it
+     - -8.0 (tx, SS); core +1.6
+     - `-`
+     - -14.5 (tx, SS); shift +4.4 (FF)
+     - 0
+     - 0
+     - 9,129.6
+     - `Repeatable flow runs`_
+   * - repeat-9
+     - e245f65 (second clean checkout)
+     - a second ``make signoff`` beside final-9; the same DEF, netlist, SPEF and GDS layout at every stage, databases 20 bytes apart from global route on; sign-off figures as signoff-9, mutants 30 of 30
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - checks-bad-9
+     - e245f65, on final-9
+     - every own check on its broken input, the floorplan check refusing a database outside FLOW_DIR and the clock report a SPEF without one clock net among them; all refused as expected
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Repeatable flow runs`_
+   * - views-9
+     - e245f65, on final-9
+     - make views on final-9 (18 min 35 s), check PASS, views-bad refused all seven broken inputs
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Hand-off views`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
@@ -547,3 +737,5 @@ A dash marks a figure that the stage does not produce.
 .. _Read-lane inputs in shift mode: shift_hold.rst
 .. _Outline: outline.rst
 .. _Second closing run: closing_run_2.rst
+.. _Repeatable flow runs: repeatability.rst
+.. _Clock report parasitics: clock_report.rst
