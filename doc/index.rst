@@ -24,3 +24,4 @@ one half-burst of 320 bits per core cycle and never stalls.
    design_review
    release-1.0
    release-1.1
+   release-1.2
