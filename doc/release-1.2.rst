@@ -5,10 +5,11 @@ Release 1.2
 Release 1.2 of ROTANEV-CSE is the third hand-off of the block to chip
 integration, and replaces release 1.1. Its design database is final-9, which
 ``make signoff`` built from a clean checkout of commit e245f65, with the
-views of run views-9. The release is the commit tagged ``v1.2``. No flow
-stage input changed between e245f65 and the release commit, so ``make signoff`` there runs the same
-flow, and that flow now writes the same design from the same inputs (see the
-run records, repeatable flow runs).
+views of run views-9. The release is commit c1e7f6b, tagged ``v1.2``, on
+which .ci/run passed in 8 min. No flow stage input changed between e245f65
+and the release commit, so ``make signoff`` there runs the same flow, and
+that flow now writes the same design from the same inputs (see the run
+records, repeatable flow runs).
 
 Changes from release 1.1
 ========================

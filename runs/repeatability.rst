@@ -113,7 +113,11 @@ the 130 figures in its report and the same text for 307 of its 308 items.
 The bench's simulation time differed (15.5 and 16.6 s), and so did the
 mutants check with its figure: the proof of mutant 27 was cut off by the
 command's processor limit in signoff-9 (29 of 30) and finished in repeat-9
-(30 of 30), as the bench and mutants record explains.
+(30 of 30), as the bench and mutants record explains. The own checks of
+repeat-9 printed the same lines as those of final-9 (scan shift, cell
+report, reset simulation, clock report and hold report), and its lane table
+and floorplan picture were equal to final-9's. The part of repeat-9 from detailed
+route on took 2 h 7 min of wall time, with a peak of 25.6 GB.
 
 Global route
 ============
