@@ -465,13 +465,11 @@ other. Reserved bits read as zero. All reset values are those after core reset.
    * - 0x040
      - DESC_STAGE0
      - RW
-     - [17:0] row, [19:18] bank, [22:20] bank group, [25:23] rank, [30] row_any,
-       [31] enable (0)
+     - word 0 of a descriptor, fields in `Fault descriptors`_ (0)
    * - 0x041
      - DESC_STAGE1
      - RW
-     - [15:0] beat_mask (bit k is beat k of the burst), [19:16] dq_mask, [23:20] device,
-       0 to 9, values 10 to 15 corrupt nothing (0)
+     - word 1 of a descriptor, fields in `Fault descriptors`_ (0)
    * - 0x042
      - DESC_COMMIT
      - WO
@@ -480,7 +478,8 @@ other. Reserved bits read as zero. All reset values are those after core reset.
    * - 0x100 + 2n
      - DESC_n word 0
      - RO
-     - descriptor n in the layout of DESC_STAGE0 (0), zero for n ≥ FAULT_DESCRIPTORS
+     - descriptor n in the layout of DESC_STAGE0 (0), zero for n ≥ FAULT_DESCRIPTORS.
+       enable reads 0 once a one-shot descriptor has fired
    * - 0x101 + 2n
      - DESC_n word 1
      - RO
@@ -488,6 +487,88 @@ other. Reserved bits read as zero. All reset values are those after core reset.
 
 The shadow macro words are laid out as in *ROTANEV-CSE specification*, section
 Write checker. A read of MT_CMD, SH_CMD or DESC_COMMIT returns zero.
+
+Fault descriptors
+=================
+
+Each descriptor has two words. Software writes them into DESC_STAGE0 and
+DESC_STAGE1 and then writes the descriptor's index to DESC_COMMIT, which copies
+both words into the descriptor at one core_clk edge, the commit edge. The
+commit edge lies between the register request and its cfg_ack. DESC_n word 0
+and word 1 read the descriptor back in the same layout.
+
+.. list-table:: Word 0 (DESC_STAGE0, DESC_n word 0)
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Use
+   * - [17:0]
+     - row
+     - compared with the command's row unless row_any is set
+   * - [19:18]
+     - bank
+     - compared with the command's bank
+   * - [22:20]
+     - bank group
+     - compared with the command's bank group
+   * - [25:23]
+     - rank
+     - compared with the command's rank
+   * - [26]
+     - once
+     - the descriptor is a one-shot descriptor
+   * - [29:27]
+     - reserved
+     - read as zero
+   * - [30]
+     - row_any
+     - every row of the region matches
+   * - [31]
+     - enable
+     - the descriptor matches reads. The block clears it when a one-shot
+       descriptor fires
+
+.. list-table:: Word 1 (DESC_STAGE1, DESC_n word 1)
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Use
+   * - [15:0]
+     - beat_mask
+     - bit k selects beat k of the burst
+   * - [19:16]
+     - dq_mask
+     - bit q selects DQ q of the device
+   * - [23:20]
+     - device
+     - 0 to 9. Values 10 to 15 corrupt nothing
+   * - [31:24]
+     - reserved
+     - read as zero
+
+A read command matches a descriptor when its enable is set, its rank, bank
+group and bank equal those of the command, and row_any is set or its row
+equals the command's row. Writes match no descriptor. The match is made when
+the command is taken, against the descriptor as it stands at that edge, and
+it stays with the burst. Each matching descriptor sets the DQs of dq_mask of its
+device on every beat whose beat_mask bit is set, and the injection mask is the
+OR over all matching descriptors. A half is corrupted by that mask only while
+CTRL.inject_en is set, which is sampled for each half. A read taken at the
+commit edge or after it is matched against the new contents.
+
+A descriptor committed with once and enable set is a one-shot descriptor. It
+matches exactly one read command, the first read taken at or after its commit
+edge that it matches and that is kept (not dropped under the rules of `Bursts
+that meet on the lanes`_). Its enable is clear from the next core_clk edge on,
+so word 0 then reads enable 0 with once still 1, and no later command matches
+it until it is committed again. The burst of that read is corrupted and
+reported like that of any matched read. A descriptor committed with once set
+and enable clear matches nothing. The frozen RTL of release 1.1 has no
+one-shot descriptors, and there bit 26 reads as zero.
 
 Order rules
 ===========
@@ -544,8 +625,9 @@ Configuration writes and bursts in flight
    * - DESC_COMMIT
      - A read whose half A has already started finishes with the old contents. A read taken
        but not yet started is not corrupted by that descriptor at all and reports no match
-       with it. A read taken after the commit is matched against the new contents. Writes
-       to the staging registers alone change nothing
+       with it. A read taken at the commit edge or after is matched against the new
+       contents. Writes to the staging registers alone change nothing. Commits meeting a
+       one-shot descriptor are given under `One-shot descriptors and reads`_
    * - WIN_BASE
      - Every burst taken before the write loses its window hit, so no read captures into the
        window and no write is checked. Every line becomes invalid. Commands taken after the
@@ -565,6 +647,58 @@ Configuration writes and bursts in flight
    * - LANE_CTRL trims
      - take effect at once, so the lane repeats or skips lane words at that point. Trims are
        changed only during training
+
+One-shot descriptors and reads
+------------------------------
+
+Edge E is the edge at which a read that the one-shot descriptor matches is
+taken, and K is the commit edge of a DESC_COMMIT to the same index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - reads that it matches taken at E and E + 1, both to the same row
+     - The read at E fires the descriptor if it is kept. The read at E + 1 is not matched
+       by it, whether it is kept or dropped
+   * - a read that it matches is dropped for overlap or for a full queue
+     - The descriptor does not fire and stays armed for the next read that it matches and
+       that is kept. The dropped read is counted in EVENTS as any other
+   * - a one-shot and a plain descriptor match one read
+     - Both match. The burst is corrupted by both, and its record gives the lower index.
+       The one-shot descriptor fires and the plain one stays enabled for later reads
+   * - two one-shot descriptors match one read
+     - Both fire on that read
+   * - CTRL.inject_en clear for the burst that fires it
+     - The descriptor fires, the burst is not corrupted, and its record reports the match
+   * - commit of the same index with E before K - 1
+     - The read fires the old contents, and the commit loads the new contents as written.
+       The read is then not corrupted by the descriptor and reports no match with it,
+       unless its half A had started before the commit, in which case it finishes with
+       the old contents
+   * - commit of the same index with E = K - 1, where the self-clear and the commit fall
+       on one edge
+     - The commit wins. The descriptor holds the new contents with enable as written, and
+       the read is not corrupted by the descriptor and reports no match with it
+   * - commit of the same index with E at K or after
+     - The read is matched against the new contents, and fires them if they are a one-shot
+       descriptor
+   * - a commit of the same contents after the descriptor has fired
+     - arms it again
+   * - DESC_n word 0 read against the read that fires it
+     - once reads as committed. enable reads 0 if the read was taken before the register
+       request, and the value before or after the clear, free, if it was taken while the
+       register read is open
+   * - core_rst_n between the commit and a read that it matches, or between that read and
+       its burst
+     - Every descriptor, one-shot or plain, and both staging words are cleared, and reads
+       in flight are discarded. A one-shot descriptor that has not fired does not fire
+       after the reset, and must be committed again. The first command taken after the
+       reset matches no descriptor
+   * - cfg_rst_n or a lane restart
+     - Descriptors keep their contents, and an armed one-shot descriptor stays armed
 
 Register access and bursts on one entry
 ---------------------------------------
@@ -605,7 +739,8 @@ Resets
    * - core_rst_n
      - Everything in the core domain and both lanes is reset. rec_valid falls at once and a
        record not yet taken is lost. Commands are ignored. tx_data and tx_clk are driven low
-       within one core_clk cycle and stay low. Registers take their reset values, queues,
+       within one core_clk cycle and stay low. Registers take their reset values, every
+       fault descriptor is cleared, one-shot descriptors included, queues,
        pipelines and the log are emptied, every mark table entry reads as zero and every
        shadow line is invalid. The bridge starts no transfer. A transfer that is open and not
        yet acknowledged is carried out again after the core leaves reset and then

@@ -318,7 +318,9 @@ beats to corrupt. Its fields are listed with DESC_STAGE0 and DESC_STAGE1 in
 descriptor is enabled, its rank, bank group and bank equal those of the
 command, and row_any is set or its row equals the command's row. Matching is
 done in the CMD stage and the result travels with the burst's context, so a
-burst keeps the match it was given.
+burst keeps the match it was given. A descriptor committed with once set is a
+one-shot descriptor, which disables itself after the first read that it
+matches (see `One-shot descriptors`_).
 
 Each matched descriptor contributes the dq_mask bits of its device on every
 beat of the half whose beat_mask bit is set (bits 7 to 0 for half A, 15 to 8
@@ -346,6 +348,51 @@ that both halves of a started burst use one version. With k the commit cycle:
   is not corrupted by that descriptor at all (neither old nor new contents).
 * A read whose command is registered at edge k + 1 or later is matched against
   the new contents.
+
+One-shot descriptors
+--------------------
+
+The enable bit of each descriptor is a flop on the free core clock, with its
+own synchronous reset, while the other fields stay behind the descriptor's
+clock gate. The once bit is stored with the other fields. A one-shot
+descriptor fires in the CMD stage of a read command that it matches and that
+the monitor queues, and its enable is cleared at the end of that stage. With
+the command registered at edge E, the enable reads 0 from edge E + 1 on, so a
+command registered at edge E + 1 or later is not matched by it. A read that is
+dropped for overlap or for a full queue is not queued and leaves the
+descriptor armed, so the one-shot always goes to a burst that has a slot.
+
+The burst that fired the descriptor is treated like any other matched read.
+It carries the match bit in its context, its halves are corrupted if
+CTRL.inject_en is set in their slot M, a later commit of the same index
+clears its match bit under the rules above, and its read record reports the
+match. Every descriptor that matches a command contributes to its mask and
+match vector in the same way, one-shot or plain. Each one-shot descriptor that
+matches clears its own enable, and plain descriptors stay enabled.
+
+A commit and a self-clear of the same index can fall in one cycle, when the
+commit cycle k is the CMD stage of a read that the old contents match
+(command registered at edge k). The commit takes priority. The descriptor
+takes the new contents with enable as written, and the read loses its match
+bit through the commit like every read registered at or before edge k, so the
+old one-shot is used up without corrupting or reporting anything. A read
+registered at edge k - 1 or earlier clears the enable before the commit, and
+the commit then loads the new contents as written. A read registered at edge
+k + 1 or later is matched against the new contents and, if they are a
+one-shot, fires them.
+
+Core reset clears the enable flops and, through the staging words and the
+open clock gates, every other field, so no descriptor is armed after reset and
+queued reads are discarded. A one-shot committed before the reset and not yet
+fired does not fire after it. It must be committed again. The first command
+taken after reset is matched against cleared descriptors and matches nothing.
+cfg_rst_n and a lane restart do not touch the descriptors.
+
+One-shot descriptors are an ECO on the frozen RTL of release 1.1, in which bit
+26 of DESC_STAGE0 is reserved and reads as zero. The ECO moves each
+descriptor's enable flop from the gated clock to the free clock, adds a once
+flop per descriptor and one staged once flop, and takes the queued-read
+condition of the command monitor into the clear of each enable.
 
 Write checker
 =============
