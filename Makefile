@@ -23,6 +23,7 @@ function:
 -include checks.mk
 -include lanes.mk
 -include views.mk
+-include eco.mk
 
 # The function checks and the flow through placement use separate tools, so
 # they run side by side.

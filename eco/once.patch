@@ -1,0 +1,558 @@
+One-shot fault descriptors (DESC_STAGE0 bit 26) on the frozen RTL, model and bench.
+Written by make eco-diff from the edited copy in build/eco/src. make eco-patch applies it.
+
+diff -ruN base/model/cse_model_pkg.sv src/model/cse_model_pkg.sv
+--- base/model/cse_model_pkg.sv
++++ src/model/cse_model_pkg.sv
+@@ -392,6 +392,7 @@
+   typedef struct packed {
+     bit enable;
+     bit row_any;
++    bit once;
+     bit [2:0] rank;
+     bit [2:0] bank_group;
+     bit [1:0] bank;
+@@ -402,7 +403,7 @@
+   } descriptor_t;
+ 
+   function automatic bit [31:0] descriptor_word0(descriptor_t desc);
+-    return {desc.enable, desc.row_any, 4'b0, desc.rank, desc.bank_group, desc.bank, desc.row};
++    return {desc.enable, desc.row_any, 3'b0, desc.once, desc.rank, desc.bank_group, desc.bank, desc.row};
+   endfunction
+ 
+   function automatic bit [31:0] descriptor_word1(descriptor_t desc);
+@@ -415,6 +416,7 @@
+     desc.bank = word0[19:18];
+     desc.bank_group = word0[22:20];
+     desc.rank = word0[25:23];
++    desc.once = word0[26];
+     desc.row_any = word0[30];
+     desc.enable = word0[31];
+     desc.beat_mask = word1[15:0];
+@@ -427,6 +429,7 @@
+     descriptor_t desc;
+     desc.enable = 1;
+     desc.row_any = row_any;
++    desc.once = 0;
+     desc.rank = region[7:5];
+     desc.bank_group = region[4:2];
+     desc.bank = region[1:0];
+@@ -671,6 +674,7 @@
+       entries[region].marks = two_lowest(entry.marks);
+     endfunction
+ 
++    // every command given here is taken as queued, so a one-shot descriptor that matches a read is used up
+     function context_t command(command_t cmd);
+       context_t ctx;
+       ctx.read = (cmd.opcode == OP_READ);
+@@ -681,6 +685,9 @@
+       if (ctx.read) begin
+         for (int n = 0; n < descriptor_count; n++) ctx.match[n] = descriptor_match(descriptors[n], cmd);
+       end
++      for (int n = 0; n < descriptor_count; n++) begin
++        if (ctx.match[n] && descriptors[n].once) descriptors[n].enable = 0;
++      end
+       ctx.hit = (ctx.region == win_region) && (cmd.row[17:1] == win_row);
+       return ctx;
+     endfunction
+diff -ruN base/rtl/cse.sv src/rtl/cse.sv
+--- base/rtl/cse.sv
++++ src/rtl/cse.sv
+@@ -162,6 +162,7 @@
+ 
+   // command monitor
+   logic                         cmd_read;
++  logic                         cmd_queued;
+   logic [7:0]                   cmd_region;
+   logic [17:0]                  cmd_row;
+   logic [FAULT_DESCRIPTORS-1:0] cmd_match;
+@@ -193,6 +194,7 @@
+     .win_row           (win_row),
+     .win_base_write    (win_base_write),
+     .cmd_read          (cmd_read),
++    .cmd_queued        (cmd_queued),
+     .cmd_region        (cmd_region),
+     .cmd_row           (cmd_row),
+     .cmd_match         (cmd_match),
+@@ -223,6 +225,7 @@
+     .inject_en         (inject_en),
+     .cmd_region        (cmd_region),
+     .cmd_row           (cmd_row),
++    .cmd_queued        (cmd_queued),
+     .cmd_match         (cmd_match),
+     .desc_commit       (desc_commit),
+     .desc_commit_index (desc_commit_index),
+diff -ruN base/rtl/cse_cmd_monitor.sv src/rtl/cse_cmd_monitor.sv
+--- base/rtl/cse_cmd_monitor.sv
++++ src/rtl/cse_cmd_monitor.sv
+@@ -12,6 +12,7 @@
+   input  logic [16:0]            win_row,
+   input  logic                   win_base_write,
+   output logic                   cmd_read,
++  output logic                   cmd_queued,
+   output logic [7:0]             cmd_region,
+   output logic [17:0]            cmd_row,
+   input  logic [DESCRIPTORS-1:0] cmd_match,
+@@ -147,6 +148,7 @@
+ 
+   assign push_read  = cmd_read & ~read_late & ~read_full;
+   assign push_write = cmd_write & ~write_late & ~write_blocked & ~write_full;
++  assign cmd_queued = push_read;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+diff -ruN base/rtl/cse_fault_injector.sv src/rtl/cse_fault_injector.sv
+--- base/rtl/cse_fault_injector.sv
++++ src/rtl/cse_fault_injector.sv
+@@ -7,6 +7,7 @@
+   input  logic                   inject_en,
+   input  logic [7:0]             cmd_region,
+   input  logic [17:0]            cmd_row,
++  input  logic                   cmd_queued,
+   output logic [DESCRIPTORS-1:0] cmd_match,
+   output logic                   desc_commit,
+   output logic [4:0]             desc_commit_index,
+@@ -42,14 +43,17 @@
+   // stage0 = {enable, row_any, region, row}, stage1 = {device, dq_mask, beat_mask}
+   logic [27:0] stage0;
+   logic [23:0] stage1;
++  logic        stage_once;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       stage0 <= '0;
+       stage1 <= '0;
++      stage_once <= 1'b0;
+     end else if (desc_req && bus_write) begin
+       if (stage0_hit) begin
+         stage0 <= {bus_wdata[31:30], bus_wdata[25:0]};
++        stage_once <= bus_wdata[26];
+       end
+       if (stage1_hit) begin
+         stage1 <= bus_wdata[23:0];
+@@ -59,7 +63,7 @@
+ 
+   logic unused_bits;
+ 
+-  assign unused_bits = ^bus_wdata[29:26];
++  assign unused_bits = ^bus_wdata[29:27];
+ 
+   // commit
+   // The request stays open until the ack, so the index is taken from the bus. A commit waits
+@@ -81,13 +85,17 @@
+   assign desc_ack          = (desc_req & ~commit_start) | desc_commit;
+ 
+   // descriptors
+-  logic [27:0] word0 [DESCRIPTORS];
+-  logic [23:0] word1 [DESCRIPTORS];
++  // word0 = {enable, row_any, once, region, row}
++  logic [28:0]            word0 [DESCRIPTORS];
++  logic [23:0]            word1 [DESCRIPTORS];
++  logic [DESCRIPTORS-1:0] fire;
+ 
+   for (genvar n = 0; n < DESCRIPTORS; n++) begin : descriptor
+     logic        load;
+     logic        gclk;
+-    logic [27:0] fields0;
++    logic        enabled;
++    logic        once;
++    logic [26:0] fields0;
+     logic [23:0] fields1;
+ 
+     assign load = desc_commit & (desc_commit_index == 5'(n));
+@@ -102,23 +110,40 @@
+     // Reset clears a descriptor through the staging words, which reset clears, while the gate
+     // is held open. Core reset lasts at least two edges, so no reset mux is needed here.
+     always_ff @(posedge gclk) begin
+-      fields0 <= stage0;
++      fields0 <= stage0[26:0];
+       fields1 <= stage1;
++      once    <= stage_once;
+     end
+ 
+-    assign word0[n] = fields0;
++    // one-shot clear
++    // The enable stays on the free clock so that the clear needs no gate. A commit to the same
++    // index in the cycle of the clear wins, and the new contents are loaded as written.
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        enabled <= 1'b0;
++      end else if (load) begin
++        enabled <= stage0[27];
++      end else if (fire[n]) begin
++        enabled <= 1'b0;
++      end
++    end
++
++    assign word0[n] = {enabled, fields0[26], once, fields0[25:0]};
+     assign word1[n] = fields1;
+   end
+ 
+   // match at the command stage
++  // Only a read that is queued uses up a one-shot descriptor. A dropped read leaves it armed.
+   for (genvar n = 0; n < DESCRIPTORS; n++) begin : match
+     logic        enable;
+     logic        row_any;
++    logic        once;
+     logic [7:0]  region;
+     logic [17:0] row;
+ 
+-    assign {enable, row_any, region, row} = word0[n];
++    assign {enable, row_any, once, region, row} = word0[n];
+     assign cmd_match[n] = enable & (region == cmd_region) & (row_any | (row == cmd_row));
++    assign fire[n]      = once & cmd_match[n] & cmd_queued;
+   end
+ 
+   // mask of the half in slot M
+@@ -159,7 +184,7 @@
+ 
+   // readback
+   logic [5:0]  table_index;
+-  logic [27:0] read0;
++  logic [28:0] read0;
+   logic [23:0] read1;
+ 
+   assign table_index = bus_addr[6:1];
+@@ -178,11 +203,11 @@
+   always_comb begin
+     desc_rdata = '0;
+     if (stage0_hit) begin
+-      desc_rdata = {stage0[27:26], 4'h0, stage0[25:0]};
++      desc_rdata = {stage0[27:26], 3'h0, stage_once, stage0[25:0]};
+     end else if (stage1_hit) begin
+       desc_rdata = {8'h00, stage1};
+     end else if (table_hit && !bus_addr[0]) begin
+-      desc_rdata = {read0[27:26], 4'h0, read0[25:0]};
++      desc_rdata = {read0[28:27], 3'h0, read0[26:0]};
+     end else if (table_hit) begin
+       desc_rdata = {8'h00, read1};
+     end
+diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
+--- base/tb/cse_tb.sv
++++ src/tb/cse_tb.sv
+@@ -229,6 +229,7 @@
+       "phases": run_phases();
+       "descriptors": run_descriptors();
+       "module_errors": run_module_errors();
++      "once": run_once();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
+     if (test_name != "resets" && test_name != "log") begin
+@@ -2635,6 +2636,317 @@
+     check_entry(region_c);
+   endtask
+ 
++  // one-shot descriptors
++
++  localparam bit [7:0] ONCE_REGION = 8'h5A;
++
++  bit [17:0] row_once = 18'h0_3C3C;
++
++  function automatic descriptor_t one_shot(descriptor_t desc);
++    desc.once = 1;
++    return desc;
++  endfunction
++
++  task automatic check_once_words(int index);
++    reg_expect(REG_DESC_BASE + 12'(2*index), descriptor_word0(model.descriptors[index]), 32'hFFFF_FFFF,
++               $sformatf("DESC_%0d word 0, enable and once", index));
++    reg_expect(REG_DESC_BASE + 12'(2*index + 1), descriptor_word1(model.descriptors[index]), 32'hFFFF_FFFF,
++               $sformatf("DESC_%0d word 1", index));
++  endtask
++
++  function automatic burst_item once_read(bit [7:0] region, bit [17:0] row);
++    return read_item(region, row, 11'($urandom), {random_data(), random_data()});
++  endfunction
++
++  // commands at consecutive edges from the next one
++  // A command with an item is a read that the block keeps and the model sees. One without is dropped for overlap.
++  task automatic once_train(command_t commands[$], burst_item items[$]);
++    int first;
++    while (raw_commands.size() > 0 || planned_command.size() > 0 || user_requests.size() > 0) tick();
++    tick();
++    first = cycle + 1;
++    foreach (commands[i]) begin
++      if (items[i] != null) begin
++        if (!words_free(first + i + read_delay)) fail("bench: lane words of a read in the train are taken");
++        accept_command(items[i], first + i);
++      end
++      raw_commands.push_back(commands[i]);
++    end
++    while (raw_commands.size() > 0) tick();
++  endtask
++
++  // context of a read in the commit sweep, with or without the match of the swept descriptor
++  function automatic context_t once_context(command_t cmd, int index, bit matched);
++    context_t ctx = '0;
++    ctx.read = 1;
++    ctx.region = region_of(cmd);
++    ctx.line = line_of(cmd);
++    ctx.tag = cmd.tag;
++    ctx.match[index] = matched;
++    ctx.hit = (ctx.region == model.win_region) && (cmd.row[17:1] == model.win_row);
++    return ctx;
++  endfunction
++
++  // commit sweep results: reads of every trial in command order, the edge that samples each commit request,
++  // and the enable read back after each trial
++  burst_item sweep_items[$];
++  int sweep_trial[$];
++  int sweep_sample[$];
++  bit sweep_enabled[$];
++
++  // The bridge takes a fixed number of core cycles from the cfg_clk edge that samples a request to the commit,
++  // so one offset from that edge must explain every trial. The first read taken after the commit uses up the
++  // new contents, and every other read of the trial carries no match.
++  function automatic bit sweep_fits(int offset);
++    for (int t = 0; t < sweep_sample.size(); t++) begin
++      int commit = sweep_sample[t] + offset;
++      bit used = 0;
++      foreach (sweep_items[i]) begin
++        if (sweep_trial[i] != t) continue;
++        if (!used && sweep_items[i].command_edge >= commit + 1) begin
++          if (sweep_items[i].category != 2) return 0;
++          used = 1;
++        end else if (sweep_items[i].category != 1) return 0;
++      end
++      if (sweep_enabled[t] != !used) return 0;
++    end
++    return 1;
++  endfunction
++
++  // The staged one-shot is committed, then committed again while reads to its row start at a chosen offset from
++  // the core edge that samples the second request, two edges apart.
++  task automatic commit_trial(int trial, int index, descriptor_t staged, int offset, int last_offset);
++    realtime phase;
++    realtime sampled_at;
++    int sample;
++    burst_item items[$];
++    bit [31:0] word;
++    reg_write(REG_DESC_COMMIT, index);
++    repeat (2) @(posedge pins.cfg_clk);
++
++    // keep the sampling cfg_clk edge clear of core_clk edges
++    do begin
++      @(posedge pins.cfg_clk);
++      phase = ($realtime - core_edge_time[cycle % RING]) / period;
++    end while (phase < 0.05 || phase > 0.9);
++    sampled_at = $realtime + 2 * cfg_period;
++    sample = cycle + int'($floor((sampled_at - core_edge_time[cycle % RING]) / period)) + 1;
++
++    for (int edge_at = sample + offset; edge_at <= sample + last_offset + 2; edge_at += 2) begin
++      burst_item item = once_read(ONCE_REGION, row_once);
++      item.alternatives = 3;
++      item.seen = 3'b110;
++      item.ctx[1] = once_context(item.cmd, index, 0);
++      item.ctx[2] = once_context(item.cmd, index, 1);
++      planned_command[edge_at] = item;
++      items.push_back(item);
++      sweep_items.push_back(item);
++      sweep_trial.push_back(trial);
++    end
++    reg_write(REG_DESC_COMMIT, index);
++    while (!items[items.size() - 1].processed) tick();
++
++    reg_read(REG_DESC_BASE + 12'(2*index), word);
++    if ((word & 32'h7FFF_FFFF) != (descriptor_word0(staged) & 32'h7FFF_FFFF))
++      fail($sformatf("commit sweep: DESC_%0d word 0 %h, expected %h apart from enable", index, word, descriptor_word0(staged)));
++    model.descriptors[index].enable = word[31];
++    sweep_sample.push_back(sample);
++    sweep_enabled.push_back(word[31]);
++    begin
++      string kinds = "";
++      foreach (items[i]) kinds = {kinds, items[i].category == 2 ? "M" : "-"};
++      $display("once: commit trial, first read %0d edges after the sample, reads %s, enable %b after", offset, kinds, word[31]);
++    end
++  endtask
++
++  task automatic once_readback();
++    descriptor_t armed = one_shot(make_descriptor(region_b, 0, 18'h2A5A5, 4, 4'h5, 16'h5AA5));
++    descriptor_t idle = armed;
++    idle.enable = 0;
++    begin_step("(once) DESC_STAGE0 and the descriptor words read back enable and once");
++    reg_write(REG_DESC_STAGE0, descriptor_word0(armed) | 32'h3800_0000);
++    reg_expect(REG_DESC_STAGE0, descriptor_word0(armed), 32'hFFFF_FFFF, "DESC_STAGE0 with once set and reserved bits written");
++    reg_write(REG_DESC_STAGE1, descriptor_word1(armed));
++    reg_write(REG_DESC_COMMIT, 9);
++    check_once_words(9);
++    set_descriptor(9, idle);
++    check_once_words(9);
++    issue(once_read(region_b, 18'h2A5A5));
++    drain();
++    check_once_words(9);
++  endtask
++
++  task automatic once_single();
++    begin_step("(once) a one-shot descriptor corrupts the first read that it matches and no other");
++    set_descriptor(2, one_shot(make_descriptor(region_a, 0, row_once, 6, 4'hF, 16'hFFFF)));
++    check_once_words(2);
++    issue(once_read(region_a, row_once ^ 18'h00001));
++    for (int i = 0; i < 4; i++) issue(once_read(region_a, row_once));
++    drain();
++    check_once_words(2);
++
++    begin_step("(once) a second commit arms the one-shot again");
++    reg_write(REG_DESC_COMMIT, 2);
++    check_once_words(2);
++    for (int i = 0; i < 3; i++) issue(once_read(region_a, row_once));
++    drain();
++    check_once_words(2);
++
++    begin_step("(once) with injection off the matching read uses the one-shot up and is logged uncorrupted");
++    set_ctrl(0, 0, 1, 0);
++    reg_write(REG_DESC_COMMIT, 2);
++    for (int i = 0; i < 3; i++) issue(once_read(region_a, row_once));
++    drain();
++    check_once_words(2);
++    set_ctrl(1, 0, 1, 0);
++    set_descriptor(2, '0);
++  endtask
++
++  task automatic once_with_plain();
++    begin_step("(once) a one-shot and a plain descriptor match one read");
++    set_descriptor(3, one_shot(make_descriptor(region_b, 1, 0, 2, 4'h3, 16'h00FF)));
++    set_descriptor(6, make_descriptor(region_b, 1, 0, 7, 4'hC, 16'hFF00));
++    for (int i = 0; i < 3; i++) issue(once_read(region_b, 18'($urandom)));
++    drain();
++    check_once_words(3);
++    check_once_words(6);
++    set_descriptor(1, make_descriptor(region_d, 1, 0, 4, 4'h5, 16'h0FF0));
++    set_descriptor(7, one_shot(make_descriptor(region_d, 1, 0, 9, 4'hF, 16'hF00F)));
++    for (int i = 0; i < 3; i++) issue(once_read(region_d, 18'($urandom)));
++    drain();
++    check_once_words(1);
++    check_once_words(7);
++
++    begin_step("(once) two one-shot descriptors match one read");
++    set_descriptor(4, one_shot(make_descriptor(region_c, 1, 0, 0, 4'h1, 16'hFFFF)));
++    set_descriptor(8, one_shot(make_descriptor(region_c, 0, row_once, 8, 4'h2, 16'hFFFF)));
++    for (int i = 0; i < 3; i++) issue(once_read(region_c, row_once));
++    drain();
++    check_once_words(4);
++    check_once_words(8);
++    for (int n = 1; n <= 8; n++) set_descriptor(n, '0);
++  endtask
++
++  task automatic once_consecutive();
++    begin_step("(once) reads to one row at consecutive edges, the first kept");
++    set_descriptor(5, one_shot(make_descriptor(region_c, 0, row_once, 3, 4'hF, 16'hFFFF)));
++    begin
++      command_t commands[$];
++      burst_item items[$];
++      for (int i = 0; i < 5; i++) begin
++        burst_item item = once_read(region_c, row_once);
++        commands.push_back(item.cmd);
++        items.push_back((i % 2 == 0) ? item : null);
++      end
++      once_train(commands, items);
++    end
++    drain();
++    check_once_words(5);
++    reg_expect(REG_EVENTS, 2, 32'hFFFF_FFFF, "EVENTS after two reads dropped for overlap");
++    reg_write(REG_EVENTS, 0);
++
++    begin_step("(once) reads to one row at consecutive edges, the first dropped for overlap");
++    reg_write(REG_DESC_COMMIT, 5);
++    check_once_words(5);
++    begin
++      command_t commands[$];
++      burst_item items[$];
++      burst_item other = once_read(region_d, row_once);
++      commands.push_back(other.cmd);
++      items.push_back(other);
++      for (int i = 0; i < 4; i++) begin
++        burst_item item = once_read(region_c, row_once);
++        commands.push_back(item.cmd);
++        items.push_back((i % 2 == 1) ? item : null);
++      end
++      once_train(commands, items);
++    end
++    drain();
++    check_once_words(5);
++    reg_expect(REG_EVENTS, 2, 32'hFFFF_FFFF, "EVENTS after two reads dropped for overlap");
++    reg_write(REG_EVENTS, 0);
++    set_descriptor(5, '0);
++  endtask
++
++  task automatic once_commit_sweep();
++    int first_offset = -3;
++    int last_offset = 14;
++    int fits[$];
++    int index = 0;
++    descriptor_t staged = one_shot(make_descriptor(ONCE_REGION, 0, row_once, 5, 4'hF, 16'hFFFF));
++    begin_step("(once) commit of the same index before, in and after the cycle of the self-clear");
++    commit_index = index;
++    commit_old = staged;
++    commit_new = staged;
++    reg_write(REG_DESC_STAGE0, descriptor_word0(staged));
++    reg_write(REG_DESC_STAGE1, descriptor_word1(staged));
++    sweep_items.delete();
++    sweep_trial.delete();
++    sweep_sample.delete();
++    sweep_enabled.delete();
++    for (int offset = first_offset; offset <= last_offset; offset++)
++      commit_trial(offset - first_offset, index, staged, offset, last_offset);
++    drain();
++    for (int offset = 0; offset <= 40; offset++) if (sweep_fits(offset)) fits.push_back(offset);
++    $display("once: %0d commit trials, %0d reads, the commit at %0d core edges after the sampling cfg_clk edge fits them",
++             sweep_sample.size(), sweep_items.size(), fits.size() == 1 ? fits[0] : -1);
++    if (fits.size() == 0) fail("commit sweep: no commit cycle explains which reads used the one-shot up");
++    foreach (fits[i]) begin
++      if (fits[i] - 1 < first_offset || fits[i] + 1 > last_offset)
++        fail($sformatf("commit sweep: a commit %0d edges after the sample is not surrounded by the swept reads", fits[i]));
++    end
++    check_once_words(index);
++    set_descriptor(index, '0);
++  endtask
++
++  task automatic once_reset();
++    begin_step("(once) core reset in mid-traffic with a one-shot armed, and matching reads at the first edges after it");
++    set_descriptor(0, one_shot(make_descriptor(8'h00, 1, 0, 1, 4'hF, 16'hFFFF)));
++    set_descriptor(6, make_descriptor(region_b, 1, 0, 7, 4'hC, 16'hFF00));
++    traffic_regions = '{region_a, region_b};
++    traffic_rows = '{18'h00000};
++    traffic_read_percent = 70;
++    traffic_load = 60;
++    wait_cycles(200);
++    core_reset_in_traffic(10, 7'h50, 7'h60);
++    wait_cycles(60);
++    check_probes(7'h50, 7'h60);
++    check_reset_values();
++    reg_expect(REG_DESC_STAGE0, 0, 32'hFFFF_FFFF, "DESC_STAGE0 after core reset");
++    reg_write(REG_EVENTS, 0);
++    set_window(8'h00, 17'h0);
++    train();
++
++    begin_step("(once) after core reset a one-shot fires only once committed again");
++    set_ctrl(1, 0, 1, 0);
++    reg_write(REG_THRESHOLD, 0);
++    issue(once_read(8'h00, 18'h1_0000));
++    drain();
++    set_descriptor(0, one_shot(make_descriptor(8'h00, 1, 0, 1, 4'hF, 16'hFFFF)));
++    for (int i = 0; i < 3; i++) issue(once_read(8'h00, 18'h1_0000 + 18'(i)));
++    drain();
++    check_once_words(0);
++  endtask
++
++  // +once=NAME runs one part alone
++  task automatic run_once();
++    string part = "all";
++    void'($value$plusargs("once=%s", part));
++    read_delay = 40;
++    write_delay = 37;
++    start_block();
++    set_ctrl(1, 0, 1, 0);
++    reg_write(REG_THRESHOLD, 0);
++    if (part == "all" || part == "readback") once_readback();
++    if (part == "all" || part == "single") once_single();
++    if (part == "all" || part == "plain") once_with_plain();
++    if (part == "all" || part == "consecutive") once_consecutive();
++    if (part == "all" || part == "commit") once_commit_sweep();
++    if (part == "all" || part == "reset") once_reset();
++    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "commit", "reset"}))
++      fail($sformatf("unknown part %s of the run once", part));
++  endtask
++
+ 
+ endclass
+ 
