@@ -1,0 +1,169 @@
+include = "signoff/cse.limits.toml"
+design = "eco/design.json"
+patience = 4
+
+# The one-shot descriptor ECO. Its RTL and bench are the frozen ones with
+# eco/once.patch applied, in the copy that make eco-patch writes to
+# build/eco/src. The database is the release database changed by the ECO
+# script, in its own build folder.
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/eco/flow/1_synth.v"
+odb = "build/eco/flow/$stage.odb"
+gds = "build/eco/flow/$stage.gds"
+
+# The ECO changes the logic of the fault injector and adds a net from the
+# command monitor, so the netlist, its logic and the base layers change. The
+# descriptor enable flops move from their clock gates to the free clock, which
+# changes the sinks of the clock tree.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO: ports, pin shapes and order, the outline and every placed cell of release 1.1 stay, and only new cells are placed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse.sdc"]
+
+# scan ports, as in the release configuration
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.4]
+
+# functional ports in scan shift, as in the release configuration
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/src/rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]"]
+reason = "column bits 3 to 0 select a beat inside the burst, which the block does not use"
+
+# mutant draw
+# The ECO changes the fault injector alone, apart from one net out of the
+# command monitor, so the draw is taken inside the injector and reaches the
+# one-shot logic. The release configuration draws over every module of the
+# frozen RTL, and those modules are unchanged here.
+[[mutants.keep]]
+module = "cse"
+reason = "top level, unchanged but for the wiring of one net"
+
+[[mutants.keep]]
+module = "cse_c*"
+reason = "bridge, clock gate and command monitor, unchanged but for one output of the monitor that is a copy of its queue push"
+
+[[mutants.keep]]
+module = "cse_m*"
+reason = "mark table and lane FIFO, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_o*"
+reason = "outcome log, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_p*"
+reason = "decode predictor, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_r*"
+reason = "registers, reset synchroniser, register file wrappers and read lanes, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_s*"
+reason = "synchroniser and SRAM wrapper, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_t*"
+reason = "transmit lanes, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_w*"
+reason = "write checker, unchanged by the ECO"
+
+# clock-domain crossings, as in the release configuration
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_lane0.lane_enable", "u_rx_lane1.lane_enable"]
+modes = ["func"]
+reason = "the lane restart bit drives only the asynchronous reset of its lane's synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane0.u_fifo.u_write_sync.d", "u_rx_lane1.u_fifo.u_write_sync.d"]
+gated_by = ["u_rx_lane0.read_enable", "u_rx_lane1.read_enable"]
+reason = "Gray write pointers of the lane FIFOs, two stages, cleared while the lane's read side is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_level", "u_cfg_bridge.answer_level"]
+reason = "handshake levels of the register bridge, two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane0.u_fifo.entries", "u_rx_lane1.u_fifo.entries"]
+reason = "FIFO words, read only from entries that the synchronised write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_addr", "u_cfg_bridge.hold_wdata", "u_cfg_bridge.hold_write", "u_cfg_bridge.answer_data"]
+reason = "bridge requests and answers, held stable while their handshake level crosses"
