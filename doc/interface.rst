@@ -674,7 +674,7 @@ taken, and K is the commit edge of a DESC_COMMIT to the same index.
    * - CTRL.inject_en clear for the burst that fires it
      - The descriptor fires, the burst is not corrupted, and its record reports the match
    * - commit of the same index with E before K - 1
-     - The read fires the old contents, and the commit loads the new contents as written.
+     - The read fires the old one-shot, and the commit loads the new contents as written.
        The read is then not corrupted by the descriptor and reports no match with it,
        unless its half A had started before the commit, in which case it finishes with
        the old contents
@@ -739,8 +739,8 @@ Resets
    * - core_rst_n
      - Everything in the core domain and both lanes is reset. rec_valid falls at once and a
        record not yet taken is lost. Commands are ignored. tx_data and tx_clk are driven low
-       within one core_clk cycle and stay low. Registers take their reset values, every
-       fault descriptor is cleared, one-shot descriptors included, queues,
+       within one core_clk cycle and stay low. Registers take their reset values, and
+       every fault descriptor is cleared and disabled, one-shot or not. Queues,
        pipelines and the log are emptied, every mark table entry reads as zero and every
        shadow line is invalid. The bridge starts no transfer. A transfer that is open and not
        yet acknowledged is carried out again after the core leaves reset and then
