@@ -238,7 +238,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      if (test_name != "resets" && test_name != "log") begin
-@@ -2635,6 +2636,317 @@
+@@ -2635,6 +2636,404 @@
      check_entry(region_c);
    endtask
  
@@ -299,6 +299,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +  int sweep_trial[$];
 +  int sweep_sample[$];
 +  bit sweep_enabled[$];
++  int commit_delay = -1;
 +
 +  // The bridge takes a fixed number of core cycles from the cfg_clk edge that samples a request to the commit,
 +  // so one offset from that edge must explain every trial. The first read taken after the commit uses up the
@@ -319,24 +320,28 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    return 1;
 +  endfunction
 +
++  // Waits for a cfg_clk edge clear of core_clk edges, and gives the core edge that first sees a request
++  // presented by a register transfer started after the given number of further cfg_clk edges.
++  task automatic align_request(int waits, output int sample);
++    realtime phase;
++    realtime sampled_at;
++    do begin
++      @(posedge pins.cfg_clk);
++      phase = ($realtime - core_edge_time[cycle % RING]) / period;
++    end while (phase < 0.05 || phase > 0.85);
++    sampled_at = $realtime + (waits + 2) * cfg_period;
++    sample = cycle + int'($floor((sampled_at - core_edge_time[cycle % RING]) / period)) + 1;
++  endtask
++
 +  // The staged one-shot is committed, then committed again while reads to its row start at a chosen offset from
 +  // the core edge that samples the second request, two edges apart.
 +  task automatic commit_trial(int trial, int index, descriptor_t staged, int offset, int last_offset);
-+    realtime phase;
-+    realtime sampled_at;
 +    int sample;
 +    burst_item items[$];
 +    bit [31:0] word;
 +    reg_write(REG_DESC_COMMIT, index);
 +    repeat (2) @(posedge pins.cfg_clk);
-+
-+    // keep the sampling cfg_clk edge clear of core_clk edges
-+    do begin
-+      @(posedge pins.cfg_clk);
-+      phase = ($realtime - core_edge_time[cycle % RING]) / period;
-+    end while (phase < 0.05 || phase > 0.9);
-+    sampled_at = $realtime + 2 * cfg_period;
-+    sample = cycle + int'($floor((sampled_at - core_edge_time[cycle % RING]) / period)) + 1;
++    align_request(0, sample);
 +
 +    for (int edge_at = sample + offset; edge_at <= sample + last_offset + 2; edge_at += 2) begin
 +      burst_item item = once_read(ONCE_REGION, row_once);
@@ -501,8 +506,88 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +      if (fits[i] - 1 < first_offset || fits[i] + 1 > last_offset)
 +        fail($sformatf("commit sweep: a commit %0d edges after the sample is not surrounded by the swept reads", fits[i]));
 +    end
++    if (fits.size() == 1) commit_delay = fits[0];
 +    check_once_words(index);
 +    set_descriptor(index, '0);
++  endtask
++
++  // With the commit cycle known from the sweep, a read's half A is placed in slot M one cycle before, in and one
++  // cycle after that cycle. The commit waits a cycle for the half A in slot M, so that read finishes with the old
++  // contents, and the read after it loses its match while its context moves into the slot.
++  task automatic once_hold_back();
++    descriptor_t old = make_descriptor(8'h77, 1, 0, 2, 4'hF, 16'hFFFF);
++    descriptor_t fresh = make_descriptor(8'h77, 1, 0, 7, 4'hF, 16'hFFFF);
++    int expected[3] = '{0, 0, 1};
++    begin_step("(once) a commit waits while a read's half A is in slot M");
++    if (commit_delay < 0) begin
++      fail("commit hold-back: the commit sweep gave no commit cycle");
++      return;
++    end
++    commit_index = 1;
++    commit_old = old;
++    commit_new = fresh;
++    for (int place = -1; place <= 1; place++) begin
++      int sample;
++      burst_item item = once_read(8'h77, 18'($urandom));
++      set_descriptor(1, old);
++      reg_write(REG_DESC_STAGE0, descriptor_word0(fresh));
++      reg_write(REG_DESC_STAGE1, descriptor_word1(fresh));
++      align_request(12, sample);
++      item.alternatives = 3;
++      item.seen = 3'b111;
++      item.ctx[1] = once_context(item.cmd, 1, 0);
++      item.ctx[2] = once_context(item.cmd, 1, 1);
++      planned_command[sample + commit_delay + place - rd_latency + 1] = item;
++      repeat (12) @(posedge pins.cfg_clk);
++      reg_write(REG_DESC_COMMIT, 1);
++      while (!item.processed) tick();
++      if (item.category != expected[place + 1])
++        fail($sformatf("commit hold-back: read with half A in slot M %0d cycles from the commit took alternative %0d, expected %0d",
++                       place, item.category, expected[place + 1]));
++    end
++    drain();
++    check_once_words(1);
++    set_descriptor(1, '0);
++  endtask
++
++  // Every descriptor is armed as a one-shot with its own device and one DQ, or all DQs but one, so that a bit of
++  // one descriptor is not hidden behind another. A write and a dropped read to the region come first.
++  task automatic once_every_index();
++    for (int round = 0; round < 2; round++) begin
++      descriptor_t armed = one_shot(make_descriptor(8'h31, 1, 0, 0, 4'hF, 16'hFFFF));
++      command_t commands[$];
++      burst_item items[$];
++      begin_step($sformatf("(once) every descriptor as a one-shot, round %0d, after a write and a dropped read", round));
++      reg_write(REG_DESC_STAGE0, descriptor_word0(armed));
++      for (int n = 0; n < descriptors_built; n++) begin
++        bit [3:0] single = 4'(1 << (n % 4));
++        bit [15:0] beats = 16'h5555 << (n % 2);
++        armed.device = 4'((n + 3 * round) % DEVICES);
++        armed.dq_mask = round == 0 ? single : ~single;
++        armed.beat_mask = round == 0 ? beats : ~beats;
++        reg_write(REG_DESC_STAGE1, descriptor_word1(armed));
++        reg_write(REG_DESC_COMMIT, n);
++      end
++      issue(write_item(8'h31, 18'($urandom), 11'($urandom), {random_data(), random_data()}));
++      drain();
++      begin
++        burst_item other = once_read(8'h30, 18'($urandom));
++        commands.push_back(other.cmd);
++        items.push_back(other);
++      end
++      for (int i = 0; i < 4; i++) begin
++        burst_item item = once_read(8'h31, 18'($urandom));
++        commands.push_back(item.cmd);
++        items.push_back((i % 2 == 1) ? item : null);
++      end
++      once_train(commands, items);
++      drain();
++      reg_expect(REG_EVENTS, 2, 32'hFFFF_FFFF, "EVENTS after two reads dropped for overlap");
++      reg_write(REG_EVENTS, 0);
++      for (int n = 0; n < descriptors_built; n++)
++        reg_expect(REG_DESC_BASE + 12'(2*n), descriptor_word0(model.descriptors[n]), 32'hFFFF_FFFF,
++                   $sformatf("DESC_%0d word 0 after its one-shot fired", n));
++    end
 +  endtask
 +
 +  task automatic once_reset();
@@ -547,9 +632,11 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    if (part == "all" || part == "single") once_single();
 +    if (part == "all" || part == "plain") once_with_plain();
 +    if (part == "all" || part == "consecutive") once_consecutive();
++    if (part == "all" || part == "every") once_every_index();
 +    if (part == "all" || part == "commit") once_commit_sweep();
++    if (part == "all" || part == "commit") once_hold_back();
 +    if (part == "all" || part == "reset") once_reset();
-+    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "commit", "reset"}))
++    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "every", "commit", "reset"}))
 +      fail($sformatf("unknown part %s of the run once", part));
 +  endtask
 +
