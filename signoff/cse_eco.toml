@@ -96,42 +96,52 @@ reason = "column bits 3 to 0 select a beat inside the burst, which the block doe
 # mutant draw
 # The ECO changes the fault injector alone, apart from one net out of the
 # command monitor, so the draw is taken inside the injector and reaches the
-# one-shot logic. The release configuration draws over every module of the
-# frozen RTL, and those modules are unchanged here.
+# one-shot logic. The top cannot be kept and stays in the draw. Modules used
+# only inside a kept module (lane FIFO, synchroniser, predictor slice, memory
+# wrappers) are kept with it. The release configuration draws over every
+# module of the frozen RTL, and the modules kept here are unchanged.
 [[mutants.keep]]
-module = "cse"
-reason = "top level, unchanged but for the wiring of one net"
+module = "cse_cfg_bridge"
+reason = "register bridge, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_c*"
-reason = "bridge, clock gate and command monitor, unchanged but for one output of the monitor that is a copy of its queue push"
+module = "cse_clock_gate"
+reason = "clock gate wrapper, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_m*"
-reason = "mark table and lane FIFO, unchanged by the ECO"
+module = "cse_cmd_monitor"
+reason = "command monitor, unchanged but for the new output cmd_queued, a copy of its read queue push"
 
 [[mutants.keep]]
-module = "cse_o*"
+module = "cse_mark_table"
+reason = "mark table, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_outcome_log"
 reason = "outcome log, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_p*"
-reason = "decode predictor, unchanged by the ECO"
+module = "cse_predictor"
+reason = "decode predictor with its slices, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_r*"
-reason = "registers, reset synchroniser, register file wrappers and read lanes, unchanged by the ECO"
+module = "cse_regs"
+reason = "register file, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_s*"
-reason = "synchroniser and SRAM wrapper, unchanged by the ECO"
+module = "cse_reset_sync"
+reason = "reset synchroniser, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_t*"
-reason = "transmit lanes, unchanged by the ECO"
+module = "cse_rx_lane"
+reason = "read lane front end with its FIFO, unchanged by the ECO"
 
 [[mutants.keep]]
-module = "cse_w*"
+module = "cse_tx_lane"
+reason = "transmit lane, unchanged by the ECO"
+
+[[mutants.keep]]
+module = "cse_write_checker"
 reason = "write checker, unchanged by the ECO"
 
 # clock-domain crossings, as in the release configuration
