@@ -238,7 +238,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      if (test_name != "resets" && test_name != "log") begin
-@@ -2635,6 +2636,404 @@
+@@ -2635,6 +2636,414 @@
      check_entry(region_c);
    endtask
  
@@ -592,6 +592,11 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +
 +  task automatic once_reset();
 +    begin_step("(once) core reset in mid-traffic with a one-shot armed, and matching reads at the first edges after it");
++    reg_write(REG_DESC_STAGE0, descriptor_word0(one_shot(make_descriptor(8'h31, 1, 0, 0, 4'hF, 16'hFFFF))));
++    for (int n = 1; n < descriptors_built; n++) begin
++      reg_write(REG_DESC_STAGE1, descriptor_word1(make_descriptor(8'h31, 1, 0, n, 4'(n), 16'(n))));
++      reg_write(REG_DESC_COMMIT, n);
++    end
 +    set_descriptor(0, one_shot(make_descriptor(8'h00, 1, 0, 1, 4'hF, 16'hFFFF)));
 +    set_descriptor(6, make_descriptor(region_b, 1, 0, 7, 4'hC, 16'hFF00));
 +    traffic_regions = '{region_a, region_b};
@@ -604,6 +609,11 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    check_probes(7'h50, 7'h60);
 +    check_reset_values();
 +    reg_expect(REG_DESC_STAGE0, 0, 32'hFFFF_FFFF, "DESC_STAGE0 after core reset");
++    reg_expect(REG_DESC_STAGE1, 0, 32'hFFFF_FFFF, "DESC_STAGE1 after core reset");
++    for (int n = 0; n < descriptors_built; n++) begin
++      reg_expect(REG_DESC_BASE + 12'(2*n), 0, 32'hFFFF_FFFF, $sformatf("DESC_%0d word 0 after core reset", n));
++      reg_expect(REG_DESC_BASE + 12'(2*n + 1), 0, 32'hFFFF_FFFF, $sformatf("DESC_%0d word 1 after core reset", n));
++    end
 +    reg_write(REG_EVENTS, 0);
 +    set_window(8'h00, 17'h0);
 +    train();
