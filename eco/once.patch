@@ -238,7 +238,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      if (test_name != "resets" && test_name != "log") begin
-@@ -2635,6 +2636,414 @@
+@@ -2635,6 +2636,432 @@
      check_entry(region_c);
    endtask
  
@@ -590,6 +590,23 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    end
 +  endtask
 +
++  // A one-shot with an empty dq_mask fires and corrupts nothing. Every descriptor takes every device in turn, so
++  // a DQ select that is stuck on for one descriptor and device shows.
++  task automatic once_empty_masks();
++    begin_step("(once) one-shots with an empty dq_mask on every device fire and corrupt nothing");
++    reg_write(REG_DESC_STAGE0, descriptor_word0(one_shot(make_descriptor(8'h32, 1, 0, 0, 4'h0, 16'hFFFF))));
++    for (int round = 0; round < DEVICES; round++) begin
++      for (int n = 0; n < descriptors_built; n++) begin
++        reg_write(REG_DESC_STAGE1, descriptor_word1(make_descriptor(8'h32, 1, 0, (n + round) % DEVICES, 4'h0, 16'hFFFF)));
++        reg_write(REG_DESC_COMMIT, n);
++      end
++      issue(once_read(8'h32, 18'($urandom)));
++      issue(once_read(8'h32, 18'($urandom)));
++    end
++    drain();
++    check_once_words(descriptors_built - 1);
++  endtask
++
 +  task automatic once_reset();
 +    begin_step("(once) core reset in mid-traffic with a one-shot armed, and matching reads at the first edges after it");
 +    reg_write(REG_DESC_STAGE0, descriptor_word0(one_shot(make_descriptor(8'h31, 1, 0, 0, 4'hF, 16'hFFFF))));
@@ -643,10 +660,11 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    if (part == "all" || part == "plain") once_with_plain();
 +    if (part == "all" || part == "consecutive") once_consecutive();
 +    if (part == "all" || part == "every") once_every_index();
++    if (part == "all" || part == "empty") once_empty_masks();
 +    if (part == "all" || part == "commit") once_commit_sweep();
 +    if (part == "all" || part == "commit") once_hold_back();
 +    if (part == "all" || part == "reset") once_reset();
-+    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "every", "commit", "reset"}))
++    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "every", "empty", "commit", "reset"}))
 +      fail($sformatf("unknown part %s of the run once", part));
 +  endtask
 +
