@@ -388,7 +388,7 @@ fired does not fire after it. It must be committed again. The first command
 taken after reset is matched against cleared descriptors and matches nothing.
 cfg_rst_n and a lane restart do not touch the descriptors.
 
-One-shot descriptors are an ECO on the frozen RTL of release 1.1, in which bit
+One-shot descriptors are an ECO on the frozen RTL of release 1.2, in which bit
 26 of DESC_STAGE0 is reserved and reads as zero. The ECO moves each
 descriptor's enable flop from the gated clock to the free clock, adds a once
 flop per descriptor and one staged once flop, and takes the queued-read
