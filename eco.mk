@@ -42,3 +42,90 @@ eco-bench: eco-patch
 # bench, mutants and coverage share one build of the bench
 eco-function: eco-patch
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/eco/function
+
+# physical ECO on the release database
+# The patched copy is synthesised with the frozen script in a folder of its
+# own, and only compared. The ECO script changes a copy of the release
+# database (build/flow/6_final.odb) and writes each stage into build/eco/flow.
+ECO_SYNTH   := build/eco/synth
+ECO_FLOW    := build/eco/flow
+ECO_START   := $(FLOW_DIR)/6_final.odb
+ECO_THREADS := 4
+ECO_RUN      = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_FLOW)/once_plan.tcl openroad -threads $(ECO_THREADS) -no_splash -exit
+# The enable flops keep their cells and take the names of the new registers.
+ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].enabled
+# Detailed routing waits for this much free memory, in GB.
+ECO_MEMORY_GB := 18
+
+.PHONY: eco-synth eco-flow eco-check eco-signoff eco-checks
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_PATCH) eco/design.json flow/synth.tcl flow/cse/setup.tcl $(RTL_FILES)
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_SYNTH) $(ECO_SYNTH)/lib/views.done
+	FLOW_DIR=$(ECO_SYNTH) RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")" \
+	  yosys -q -l $(ECO_SYNTH)/1_synth.log -c flow/synth.tcl
+
+# The GDS rule below runs make again on the ECO folder, which must not see
+# the ECO stages as rules for its own flow folder.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+
+# the release flow's run-time views at SS and FF
+$(ECO_FLOW)/views.done:
+	test -f $(FLOW_DIR)/lib/views.done -a -f $(FLOW_DIR)/lib/views_ff.done
+	mkdir -p $(ECO_FLOW)
+	rm -rf $(ECO_FLOW)/lib
+	cp -a $(FLOW_DIR)/lib $(ECO_FLOW)/lib
+	touch $@
+
+# the cells that the ECO adds, planned on the release netlist
+# The release database is taken as it is and never rebuilt from here.
+$(ECO_FLOW)/once_plan.tcl: $(ECO_SYNTH)/1_synth.v eco/cones.py $(ECO_FLOW)/views.done
+	test -f $(ECO_START) -a -f $(FLOW_DIR)/6_final.v
+	python3 eco/cones.py --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(FLOW_DIR)/6_final.v \
+	  --rename '$(ECO_RENAME)' --plan $@ > $(ECO_FLOW)/once_plan.log || { cat $(ECO_FLOW)/once_plan.log; rm -f $@; exit 1; }
+	grep -v "^cones: .*\(moves to\|new register\|next state of\)" $(ECO_FLOW)/once_plan.log
+
+$(ECO_FLOW)/7_1_eco_grt.odb: $(ECO_FLOW)/once_plan.tcl eco/once.tcl $(ROUTE_COMMON)
+	ECO_STEP=logic $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/7_1_eco_grt.log 2>&1 || { tail -30 $(ECO_FLOW)/7_1_eco_grt.log; rm -f $@; exit 1; }
+	grep "^eco" $(ECO_FLOW)/7_1_eco_grt.log | grep -v "stitched\|renamed\|on leaf"
+
+# Another run on this machine routes in detail at near 25 GB, so the route
+# waits until enough memory is free.
+$(ECO_FLOW)/7_2_eco_route.odb: $(ECO_FLOW)/7_1_eco_grt.odb
+	until [ "$$(free -g | awk '/^Mem:/ {print $$7}')" -ge $(ECO_MEMORY_GB) ]; do sleep 60; done
+	ECO_STEP=route $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/7_2_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/7_2_eco_route.log; rm -f $@; exit 1; }
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_eco_route.odb
+	ECO_STEP=final $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/6_final.log 2>&1 || { tail -30 $(ECO_FLOW)/6_final.log; rm -f $@; exit 1; }
+
+# GDS by the flow's own rule, run on the ECO folder with its database taken as made
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+# The ECO netlist must match the patched copy at every register, port and
+# macro pin over the same random patterns. Equivalence in sign-off proves it.
+eco-check: $(ECO_FLOW)/6_final.odb
+	python3 eco/cones.py --check --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(ECO_FLOW)/6_final.v
+
+eco-signoff: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff
+
+# The project's own checks on the ECO database. The reset simulation runs on
+# RTL, so it takes the RTL part of the patch.
+eco-checks: $(ECO_FLOW)/6_final.odb
+	status=0; \
+	OUT=build/eco/checks/scan_shift scripts/scan_shift.sh $(ECO_FLOW)/6_final.odb || status=1; \
+	DATABASE=$(ECO_FLOW)/6_final.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl || status=1; \
+	python3 -c "import re,sys; parts=re.split(r'(?m)^(?=diff )', open('$(ECO_PATCH)').read()); \
+	  sys.stdout.write(''.join(part for part in parts if part.startswith('diff ') and ' src/rtl/' in part.splitlines()[0]))" \
+	  > build/eco/once_rtl.patch; \
+	OUT=build/eco/checks/reset_xcheck scripts/reset_xcheck.sh build/eco/once_rtl.patch || status=1; \
+	DATABASE=$(ECO_FLOW)/6_final.odb SPEF=$(ECO_FLOW)/6_final.spef openroad -threads $(ECO_THREADS) -no_splash -exit \
+	  scripts/hold_report.tcl > $(ECO_FLOW)/hold_report.log 2>&1 || status=1; \
+	grep "^hold report\|^mode\|^func\|^shift" $(ECO_FLOW)/hold_report.log; \
+	exit $$status
+
+endif

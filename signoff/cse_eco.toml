@@ -4,24 +4,48 @@ patience = 4
 
 # The one-shot descriptor ECO. Its RTL and bench are the frozen ones with
 # eco/once.patch applied, in the copy that make eco-patch writes to
-# build/eco/src. The database is the release database changed by the ECO
+# build/eco/src. The netlist for equivalence is that copy synthesised by the
+# frozen script. The database is the release database changed by the ECO
 # script, in its own build folder.
 [vars]
 stage = "6_final"
 
 [files]
-synth = "build/eco/flow/1_synth.v"
+synth = "build/eco/synth/1_synth.v"
 odb = "build/eco/flow/$stage.odb"
 gds = "build/eco/flow/$stage.gds"
 
-# The ECO changes the logic of the fault injector and adds a net from the
-# command monitor, so the netlist, its logic and the base layers change. The
-# descriptor enable flops move from their clock gates to the free clock, which
-# changes the sinks of the clock tree.
+# The logic, the netlist, the clock tree's sinks and the base layers change
+# with the new registers and cells, so only ports, pins, the outline and the
+# placement of release 1.2 are held.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO: ports, pin shapes and order, the outline and every placed cell of release 1.1 stay, and only new cells are placed"
+except = ["u_fault_injector.match[*].enable$_DFF_P_"]
+reason = "the ten descriptor enable flops keep their cells and places, and take the names of the patched RTL's enable registers (u_fault_injector.descriptor[*].enabled) so that equivalence pairs them by name; placement sees each old name as a removed cell"
+
+# own targets of the ECO
+# No cell of the release may move, and none may go but the ten renamed
+# enable flops. Only nets whose pins the ECO changes are routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 [[mode]]
 name = "func"

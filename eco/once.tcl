@@ -1,0 +1,527 @@
+source flow/load.tcl
+source flow/corners.tcl
+source flow/cse/clock.tcl
+read_corner_views {SS FF}
+set step $::env(ECO_STEP)
+file mkdir $out/reports
+set report $out/reports/eco_once
+
+# names
+# Flat names in the routed database carry escaped brackets, as the final
+# stage writes them. The plan spells them plainly.
+proc escaped {name} {
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    regsub -all {(^|[^\\])([][])} $name {\1\\\2} name
+    return $name
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    foreach spelling [list [escaped $name] $name] {
+        set inst [$block findInst $spelling]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    stop "eco: no instance $name"
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    foreach spelling [list [escaped $name] $name] {
+        set net [$block findNet $spelling]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    stop "eco: no net $name"
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+if {$step eq "logic"} {
+    read_db $::env(ECO_START)
+    set ::clock_tree_built 1
+    read_constraints
+    wire_rc
+    set_wire_rc -clock -layer $clock_wire_layer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Fill goes, so that the new cells find free sites. Every cell that stays
+    # is recorded with its place and size.
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+
+    # the plan
+    # Registers and cells of the plan are created first and wired after, since
+    # the plan names nets before the cells that drive them.
+    set touched [dict create]
+    proc touch {net} {
+        global touched
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+
+    proc plan_net {reference} {
+        global block new_register
+        lassign $reference kind name pin
+        switch $kind {
+            net {
+                return [find_net $name]
+            }
+            new {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block $name]
+                }
+                return $net
+            }
+            register {
+                set inst [dict get $new_register $name]
+                set iterm [$inst findITerm $pin]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+                    $iterm connect $net
+                }
+                return $net
+            }
+        }
+        stop "eco: unknown net reference $reference"
+    }
+
+    proc connect_pin {inst pin net} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            stop "eco: [$inst getName] has no pin $pin"
+        }
+        touch [$iterm getNet]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+        touch $net
+    }
+
+    # Every flop of the frozen flow is a scan flop, so a new register takes the
+    # scan twin of the synthesised flop.
+    proc scan_master {master} {
+        if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge size vt]} {
+            stop "eco: no scan twin for $master"
+        }
+        set twin [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+        if {$twin eq "NULL"} {
+            stop "eco: no scan twin for $master"
+        }
+        return $twin
+    }
+
+    set new_register [dict create]
+    set register_data {}
+    set clock_of [dict create]
+    set new_cells {}
+    set cell_pins {}
+    set renames {}
+    set next_states {}
+    proc eco_register {name master clock data} {
+        global block new_register register_data clock_of new_cells
+        set key [regsub {\$_[A-Z0-9_]+_$} $name ""]
+        set inst [odb::dbInst_create $block [scan_master $master] [escaped $name]]
+        dict set new_register $key $inst
+        lappend register_data $inst $data
+        dict set clock_of $inst $clock
+        lappend new_cells $inst
+    }
+    proc eco_next_state {name data} {
+        global next_states
+        lappend next_states [find_inst $name] $data
+    }
+    proc eco_clock {name clock} {
+        global clock_of
+        dict set clock_of [find_inst $name] $clock
+    }
+    proc eco_rename {old new} {
+        global renames
+        lappend renames [find_inst $old] $new
+    }
+    proc eco_cell {name master pins} {
+        global block new_cells cell_pins
+        set cell [[ord::get_db] findMaster $master]
+        if {$cell eq "NULL"} {
+            stop "eco: no cell $master"
+        }
+        set inst [odb::dbInst_create $block $cell $name]
+        lappend new_cells $inst
+        lappend cell_pins $inst $pins
+    }
+    source $::env(ECO_PLAN)
+
+    foreach {inst data} $register_data {
+        connect_pin $inst D [plan_net $data]
+    }
+    foreach {inst pins} $cell_pins {
+        foreach {pin reference} $pins {
+            connect_pin $inst $pin [plan_net $reference]
+        }
+    }
+    foreach {inst data} $next_states {
+        connect_pin $inst D [plan_net $data]
+    }
+
+    # The enable flops keep their cell and place, and take the names of the
+    # new registers so that equivalence pairs them by name.
+    foreach {inst name} $renames {
+        set old [$inst getName]
+        if {![$inst rename [escaped $name]]} {
+            stop "eco: cannot rename $old"
+        }
+        puts "eco: $old renamed [$inst getName]"
+    }
+    puts "eco: [llength $new_cells] cells added, [expr {[llength $next_states] / 2}] registers take a new next state"
+
+    # placement
+    # A new cell starts at the centre of the existing cells on its nets, new
+    # cells after them in a few rounds, and is legalised with every existing
+    # cell locked.
+    proc neighbours {inst} {
+        set found {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend found [$other getInst]
+                }
+            }
+        }
+        return $found
+    }
+    set placed [dict create]
+    foreach round {1 2 3 4 5 6 7 8} {
+        foreach inst $new_cells {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach other [neighbours $inst] {
+                if {[lsearch -exact $new_cells $other] >= 0 && ![dict exists $placed [$other getName]]} {
+                    continue
+                }
+                lassign [location $other] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            if {$count} {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                $inst setPlacementStatus PLACED
+                dict set placed [$inst getName] 1
+            }
+        }
+    }
+    if {[dict size $placed] != [llength $new_cells]} {
+        stop "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells have no placed neighbour"
+    }
+    set start [dict create]
+    foreach inst $new_cells {
+        dict set start [$inst getName] [location $inst]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach inst $new_cells {
+        set moved [expr {max($moved, [distance [location $inst] [dict get $start [$inst getName]]])}]
+    }
+    puts [format "eco: new cells legalised, at most %.2f um from their start" [expr {double($moved) / $dbu}]]
+
+    # clock leaves
+    # A register goes on the nearest leaf net of its clock: below its clock
+    # gate, or on the free clock outside every gate. Leaves are nets of the
+    # built tree that drive register clock pins.
+    proc clock_source {net} {
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]]} {
+                return [list port [[lindex [$net getBTerms] 0] getName]]
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                return {}
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                return [list gate [regsub -all {\\} [$inst getName] ""]]
+            } elseif {[regexp {^(BUF|CKBUF)} $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                return {}
+            }
+        }
+        return {}
+    }
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks [$iterm getInst]
+            }
+        }
+        # The transmit lanes' launch flops share a last buffer per lane, which
+        # takes no other load.
+        if {[llength $sinks] < 2 || [llength [lsearch -all -regexp [lmap sink $sinks {$sink getName}] {^u_tx_lane}]]} {
+            continue
+        }
+        dict lappend leaves [clock_source $net] [list $net $sinks]
+    }
+    dict for {inst clock} $clock_of {
+        set clock [list [lindex $clock 0] [regsub -all {\\} [lindex $clock 1] ""]]
+        if {![dict exists $leaves $clock]} {
+            stop "eco: no clock leaf of $clock for [$inst getName]"
+        }
+        set best ""
+        foreach leaf [dict get $leaves $clock] {
+            lassign $leaf net sinks
+            set near [tcl::mathfunc::min {*}[lmap sink $sinks {
+                if {$sink eq $inst} {continue}
+                distance [location $sink] [location $inst]
+            }]]
+            if {$best eq "" || $near < [lindex $best 1]} {
+                set best [list $net $near]
+            }
+        }
+        connect_pin $inst CLK [lindex $best 0]
+        puts [format "eco: %s on leaf %s, %.1f um from its nearest sink" [$inst getName] [[lindex $best 0] getName] \
+            [expr {double([lindex $best 1]) / $dbu}]]
+    }
+
+    # scan
+    # A flop that changed leaf leaves its chain, whose link then runs past it
+    # through any hold cells that it had. Left in place, its links between a
+    # gated leaf and the free clock missed hold in shift by 40 ps.
+    proc chain_load {net} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDF* $master]} {
+                return $iterm
+            }
+            if {$pin eq "A" && [regexp {^(BUF|HB)} $master] && [chain_load [[$inst findITerm Y] getNet]] ne ""} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+    set rejoin [dict values $new_register]
+    dict for {inst clock} $clock_of {
+        if {[lsearch -exact $new_cells $inst] >= 0} {
+            continue
+        }
+        set link [[$inst findITerm SI] getNet]
+        set next [chain_load [[$inst findITerm QN] getNet]]
+        if {$next eq ""} {
+            stop "eco: the chain after [$inst getName] is not found"
+        }
+        connect_pin [$next getInst] [[$next getMTerm] getName] $link
+        lappend rejoin $inst
+    }
+
+    # A flop joins the chain just ahead of the nearest scan flop on its own
+    # leaf, and a new one takes that flop's scan enable, so the link sees no
+    # skew between leaves.
+    foreach inst $rejoin {
+        set leaf [[$inst findITerm CLK] getNet]
+        set best ""
+        foreach iterm [$leaf getITerms] {
+            set other [$iterm getInst]
+            if {[lsearch -exact $rejoin $other] >= 0 || ![string match SDF* [[$other getMaster] getName]]} {
+                continue
+            }
+            set gap [distance [location $other] [location $inst]]
+            if {$best eq "" || $gap < [lindex $best 1]} {
+                set best [list $other $gap]
+            }
+        }
+        if {$best eq ""} {
+            stop "eco: no scan flop on the leaf of [$inst getName]"
+        }
+        set next [lindex $best 0]
+        set link [[$next findITerm SI] getNet]
+        connect_pin $inst SI $link
+        if {[[$inst findITerm SE] getNet] eq "NULL"} {
+            connect_pin $inst SE [[$next findITerm SE] getNet]
+        }
+        connect_pin $next SI [[$inst findITerm QN] getNet]
+        puts "eco: [$inst getName] stitched ahead of [$next getName]"
+    }
+
+    # repair of the new logic
+    # Existing cells and nets are held, and repair only sizes the new cells and
+    # swaps their pins. Buffering an existing net would need its driver, which
+    # is held (RSZ-3006). The transmit lanes are left out, as in the flow.
+    set_false_path -to [get_ports {tx_data0[*] tx_data1[*]}]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0} {
+            $inst setDoNotTouch 1
+        }
+    }
+    set new_nets [dict create]
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set new_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $new_nets [$net getName]] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+        }
+    }
+    estimate_parasitics -placement
+    use_repair_cells
+    set before_repair [llength [$block getInsts]]
+    repair_timing -setup -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
+        -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+        if {![dict exists $before [$inst getName]] && [lsearch -exact $new_cells $inst] < 0 && [lsearch -exact $rejoin $inst] < 0} {
+            lappend new_cells $inst
+            foreach iterm [$inst getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach corner {SS FF} {
+        puts [format "eco %s: worst setup slack %.1f ps, worst hold slack %.1f ps through the new cells" $corner \
+            [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay max -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]] \
+            [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay min -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]]]
+    }
+
+    # every cell that was there keeps its place and size
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[lsearch -exact $new_cells $inst] >= 0} {
+            continue
+        }
+        if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            puts "eco: $name moved or changed"
+            incr changed
+        }
+    }
+    if {$changed} {
+        stop "eco: $changed existing cells moved or changed"
+    }
+    global_connect
+
+    # The touched nets lose their wires, and only they are routed again.
+    set rerouted 0
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report.congestion.rpt
+    puts "eco: [dict size $touched] nets touched, $rerouted routed nets lose their wires"
+    set summary [open $report.summary.rpt w]
+    puts $summary "cells added [llength $new_cells]"
+    puts $summary "registers added [dict size $new_register]"
+    puts $summary "nets touched [dict size $touched]"
+    puts $summary "nets rerouted $rerouted"
+    close $summary
+    write_db $out/7_1_eco_grt.odb
+} elseif {$step eq "route"} {
+    read_db $out/7_1_eco_grt.odb
+    detailed_route -output_drc $report.drc.rpt -verbose 1
+    if {[file size $report.drc.rpt] > 0} {
+        write_db $out/7_2_eco_route_drc.odb
+        stop "eco: the detailed route left violations, see $report.drc.rpt"
+    }
+    write_db $out/7_2_eco_route.odb
+} else {
+    read_db $out/7_2_eco_route.odb
+    set ::clock_tree_built 1
+    read_constraints func 0
+
+    # fill, as in the final stage
+    set fillers {}
+    foreach vt $repair_vts {
+        lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement $fillers
+    if {[catch {check_placement -verbose} message]} {
+        stop "eco: placement is not legal after fill: $message"
+    }
+    global_connect
+
+    # The database and the DEF are written before extraction, which drops the
+    # router's patches.
+    write_db $out/6_final.odb
+    write_def $out/6_final.def
+    write_verilog -remove_cells [concat [get_lib_cells */FILLER*] [get_lib_cells */TAPCELL*]] $out/6_final.v
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/6_final.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $out/6_final.spef
+    }
+    report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.setup.rpt
+    report_checks -path_delay min -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.hold.rpt
+    set eco_pins [get_pins -quiet -of_objects [get_cells {eco_once_* *.once* *.enabled* *stage_once* reg_rdata[26]*}]]
+    report_checks -path_delay max -through $eco_pins -digits 1 > $report.new_setup.rpt
+    report_checks -path_delay min -through $eco_pins -digits 1 > $report.new_hold.rpt
+}
