@@ -57,7 +57,7 @@ ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].e
 # Detailed routing waits for this much free memory, in GB.
 ECO_MEMORY_GB := 18
 
-.PHONY: eco-synth eco-flow eco-check eco-signoff eco-checks
+.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
@@ -85,7 +85,7 @@ $(ECO_FLOW)/views.done:
 $(ECO_FLOW)/once_plan.tcl: $(ECO_SYNTH)/1_synth.v eco/cones.py $(ECO_FLOW)/views.done
 	test -f $(ECO_START) -a -f $(FLOW_DIR)/6_final.v
 	python3 eco/cones.py --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(FLOW_DIR)/6_final.v \
-	  --rename '$(ECO_RENAME)' --plan $@ > $(ECO_FLOW)/once_plan.log || { cat $(ECO_FLOW)/once_plan.log; rm -f $@; exit 1; }
+	  --rename '$(ECO_RENAME)' --plan $@ --work $(ECO_FLOW)/cones > $(ECO_FLOW)/once_plan.log || { cat $(ECO_FLOW)/once_plan.log; rm -f $@; exit 1; }
 	grep -v "^cones: .*\(moves to\|new register\|next state of\)" $(ECO_FLOW)/once_plan.log
 
 $(ECO_FLOW)/7_1_eco_grt.odb: $(ECO_FLOW)/once_plan.tcl eco/once.tcl $(ROUTE_COMMON)
@@ -108,7 +108,14 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 # The ECO netlist must match the patched copy at every register, port and
 # macro pin over the same random patterns. Equivalence in sign-off proves it.
 eco-check: $(ECO_FLOW)/6_final.odb
-	python3 eco/cones.py --check --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(ECO_FLOW)/6_final.v
+	python3 eco/cones.py --check --plan $(ECO_FLOW)/once_plan.tcl --work $(ECO_FLOW)/check \
+	  --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(ECO_FLOW)/6_final.v
+
+# The check must refuse the release netlist, which lacks the ECO.
+eco-check-bad: $(ECO_FLOW)/once_plan.tcl
+	python3 eco/cones.py --check --plan $(ECO_FLOW)/once_plan.tcl --work $(ECO_FLOW)/check_bad \
+	  --lib-dir $(ECO_FLOW)/lib --new $(ECO_SYNTH)/1_synth.v --old $(FLOW_DIR)/6_final.v > $(ECO_FLOW)/check_bad.log; test $$? -eq 1
+	grep -m 1 "^cones: check FAIL" $(ECO_FLOW)/check_bad.log
 
 eco-signoff: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 	$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/signoff

@@ -2,7 +2,9 @@
 # usage: eco/cones.py --lib-dir DIR --new SYNTH.v --old FINAL.v (--plan PLAN.tcl [--rename OLD=NEW] | --check)
 import argparse
 import glob
+import os
 import re
+import subprocess
 import sys
 
 import numpy
@@ -13,10 +15,13 @@ BLOCK_BITS = 512
 # probability of a one for each block of patterns
 # Skewed blocks make long equality compares and wide ANDs true often enough
 # that their nets are told apart from constants.
-BLOCK_ONES = [0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.005, 0.995]
+# A block given as None draws a bias for each input of its own, which brings
+# wide compares against a register (a queue count at full) within reach.
+BLOCK_ONES = [0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.005, 0.995] + [None] * 24
 WIDTH = BLOCK_BITS * len(BLOCK_ONES)
 MASK = (1 << WIDTH) - 1
 WEAK_PATTERNS = 48
+MAX_ROUNDS = 8
 LATE_LEVELS = 2
 HELD_LOW = ("scan_en", "test_mode")
 
@@ -207,7 +212,8 @@ def leaf_values(keys, seed):
     generator = numpy.random.default_rng(seed)
     values = {}
     for key in sorted(keys):
-        bits = numpy.concatenate([generator.random(BLOCK_BITS) < ones for ones in BLOCK_ONES])
+        bits = numpy.concatenate([generator.random(BLOCK_BITS) < (generator.random() if ones is None else ones)
+                                  for ones in BLOCK_ONES])
         values[key] = int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
     return values
 
@@ -325,6 +331,156 @@ def rank(netlist, net):
     return (0, loads, net)
 
 
+def plan(new, old, new_signal, by_value, added, changed, new_registers, tainted, banned, prefix):
+    cells = []
+    reused = {}
+    built = {}
+    inverted_nets = {}
+    new_nets = []
+
+    def new_net():
+        name = f"{prefix}_net{len(new_nets)}"
+        new_nets.append(name)
+        return name
+
+    def candidate(net, value, depth):
+        for other in by_value.get(value, []):
+            if (net, other) not in banned:
+                return other if old.level.get(other, 0) <= depth else None
+        return None
+
+    def build(net):
+        net = new.canonical(net)
+        if net in built:
+            return built[net]
+        value = new_signal[net]
+        inst, pin = new.driver.get(net, ("", ""))
+        if inst and new.is_register(inst) and register_key(inst) in added:
+            built[net] = ("register", register_key(inst), pin)
+            return built[net]
+        # An existing net is reused unless it comes more than a few levels of
+        # logic later than the new netlist's own, as where the release computes
+        # the same function behind a deep decode. The cone is copied then.
+        logic = inst and new.kind(new.instances[inst][0]) == "logic"
+        depth = new.level.get(net, 0) + LATE_LEVELS if logic else 1 << 30
+        if not weak(value) and net not in tainted:
+            same = candidate(net, value, depth)
+            if same is not None:
+                built[net] = ("net", same)
+                reused[net] = (same, False)
+                return built[net]
+            source = candidate(net, value ^ MASK, depth - 1)
+            if source is not None:
+                reused[net] = (source, True)
+                if source not in inverted_nets:
+                    output = new_net()
+                    cells.append((f"{prefix}_{len(cells)}", "INVx1_ASAP7_75t_L", {"A": ("net", source), "Y": ("new", output)}))
+                    inverted_nets[source] = ("new", output)
+                built[net] = inverted_nets[source]
+                return built[net]
+        if not inst:
+            raise PlanError(f"new net {net} has no driver and no existing equal")
+        master, pins = new.instances[inst]
+        # synthesis buffers are left to the repair of the routed design
+        if re.match(r"BUFx", master):
+            built[net] = build(pins["A"])
+            return built[net]
+        if not logic:
+            raise PlanError(f"new net {net} comes from {inst} ({master}), which has no existing equal")
+        output = new_net()
+        built[net] = ("new", output)
+        connections = {}
+        for pin_name, pin_net in pins.items():
+            if new.direction(master, pin_name) == "output":
+                connections[pin_name] = ("new", output) if new.canonical(pin_net) == net else None
+            else:
+                connections[pin_name] = build(pin_net)
+        cells.append((f"{prefix}_{len(cells)}", master, {p: c for p, c in connections.items() if c}))
+        return built[net]
+
+    targets = {}
+    for key in added + changed:
+        targets[key] = build(new.instances[new_registers[key]][1]["D"])
+    return cells, targets, reused
+
+
+def cone_module(netlist, renamed, inverted, name, outputs):
+    # the logic behind some nets as a module whose inputs are ports and register, macro and gate outputs
+    inputs = set()
+    seen = set()
+    lines = []
+
+    def wire(net):
+        return f"{name}_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+
+    def leaf(key):
+        port = "in_" + re.sub(r"[^A-Za-z0-9_]", "_", key)
+        inputs.add(port)
+        return port
+
+    pending = [netlist.canonical(net) for net, _ in outputs]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        inst, pin = netlist.driver.get(net, (None, None))
+        if inst is None or net in HELD_LOW:
+            lines.append(f"  assign {wire(net)} = 1'b0;")
+        elif inst == "":
+            lines.append(f"  assign {wire(net)} = {leaf('port ' + net)};")
+        elif netlist.kind(netlist.instances[inst][0]) != "logic":
+            key = renamed.get(register_key(inst), register_key(inst))
+            if netlist.is_register(inst) and pin in ("Q", "QN"):
+                flip = (pin == "QN") ^ (key in inverted)
+                lines.append(f"  assign {wire(net)} = {'~' if flip else ''}{leaf('register ' + key)};")
+            else:
+                lines.append(f"  assign {wire(net)} = {leaf('leaf ' + key + ' ' + pin)};")
+        else:
+            master, pins = netlist.instances[inst]
+            connections = ", ".join(f".{p}({wire(netlist.canonical(n))})" for p, n in sorted(pins.items()))
+            lines.append(f"  {master} {name}_cell_{len(lines)} ({connections});")
+            for p, n in pins.items():
+                if netlist.direction(master, p) == "input":
+                    pending.append(netlist.canonical(n))
+    for index, (net, flip) in enumerate(outputs):
+        lines.append(f"  assign out{index} = {'~' if flip else ''}{wire(netlist.canonical(net))};")
+    wires = [f"  wire {wire(net)};" for net in sorted(seen)]
+    return inputs, wires + lines
+
+
+def prove(new, old, old_renamed, inverted, pairs, lib_dir, work):
+    # indexes of the reused pairs that yosys cannot prove equal, registers cut
+    if not pairs:
+        return set()
+    os.makedirs(work, exist_ok=True)
+    gold_inputs, gold = cone_module(new, {}, set(), "gold", [(net, False) for net, _ in pairs])
+    gate_inputs, gate = cone_module(old, old_renamed, inverted, "gate", [reference for _, reference in pairs])
+    ports = sorted(gold_inputs | gate_inputs)
+    outputs = [f"out{index}" for index in range(len(pairs))]
+    with open(f"{work}/cones.v", "w") as out:
+        for name, body in (("gold", gold), ("gate", gate)):
+            out.write(f"module {name} ({', '.join(ports + outputs)});\n")
+            out.write("".join(f"  input {port};\n" for port in ports))
+            out.write("".join(f"  output {port};\n" for port in outputs))
+            out.write("\n".join(body) + "\nendmodule\n")
+    libraries = " ".join(path for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*.lib")) if "_SEQ_" not in path)
+    script = (f"read_liberty -ignore_miss_func {libraries}; read_verilog {work}/cones.v; hierarchy -check; flatten; "
+              f"equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; equiv_status")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise PlanError(f"yosys could not compare the cones: {result.stdout[-500:]}")
+    failed = set()
+    for index in re.findall(r"Unproven \$equiv \S+ \\out(\d+)_gold", result.stdout):
+        failed.add((pairs[int(index)][0], pairs[int(index)][1][0]))
+    total = re.search(r"Found a total of (\d+) unproven", result.stdout)
+    if total and int(total.group(1)) != len(failed):
+        raise PlanError("yosys left unproven points that are not reused nets")
+    if not total and "are unproven" not in result.stdout:
+        raise PlanError(f"yosys gave no result: {result.stdout[-500:]}")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib-dir", required=True)
@@ -335,6 +491,7 @@ def main():
     parser.add_argument("--prefix", default="eco_once")
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", default="build/eco/cones")
     args = parser.parse_args()
 
     library = read_liberty(args.lib_dir)
@@ -432,10 +589,23 @@ def main():
     for point in differing + missing:
         print(f"cones: {' '.join(point)} differs")
 
+    # The check compares every register over the patterns, and proves the
+    # next state of each register that the plan names.
     if args.check:
         faults = len(added) + len(removed) + len(changed) + len(reclocked) + len(differing) + len(missing)
+        proved = []
+        if args.plan:
+            renames = dict(re.findall(r"^eco_rename \{(.*?)\} \{(.*?)\}$", open(args.plan).read(), re.M))
+            names = re.findall(r"^eco_(?:register|next_state) \{(.*?)\}", open(args.plan).read(), re.M)
+            proved = sorted({register_key(renames.get(name, name)) for name in names} & set(old_registers))
+            pairs = [(new.instances[new_registers[key]][1]["D"],
+                      (old.canonical(old.instances[old_registers[key]][1]["D"]), False)) for key in proved]
+            failed = prove(new, old, old_renamed, inverted, pairs, args.lib_dir, args.work)
+            for net, _ in sorted(failed):
+                print(f"cones: next state not proved at the register fed by {net}")
+            faults += len(failed)
         print(f"cones: check {'PASS' if faults == 0 else 'FAIL'}, {faults} differences, "
-              f"{len(new_registers)} registers compared")
+              f"{len(new_registers)} registers compared, {len(proved)} next states put to proof")
         return 1 if faults else 0
 
     if removed or differing or missing:
@@ -449,74 +619,30 @@ def main():
         inst = old.driver.get(net, ("", ""))[0]
         if inst and old.instances[inst][0].startswith("ICG"):
             continue
+        # a buffered copy stands for its source
+        if inst and re.match(r"(BUF|HB)", old.instances[inst][0]) \
+                and old_signal.get(old.canonical(old.instances[inst][1]["A"])) == value:
+            continue
         by_value.setdefault(value, []).append(net)
     for value in by_value:
         by_value[value].sort(key=lambda net: (old.level.get(net, 0),) + rank(old, net))
 
-    cells = []
-    reused = {}
-    built = {}
-    inverted_nets = {}
-    new_nets = []
-
-    def new_net():
-        name = f"{args.prefix}_net{len(new_nets)}"
-        new_nets.append(name)
-        return name
-
-    def build(net):
-        net = new.canonical(net)
-        if net in built:
-            return built[net]
-        value = new_signal[net]
-        inst, pin = new.driver.get(net, ("", ""))
-        if inst and new.is_register(inst) and register_key(inst) in added:
-            built[net] = ("register", register_key(inst), pin)
-            return built[net]
-        # An existing net is reused unless it comes more than a few levels of
-        # logic later than the new netlist's own, as where the release computes
-        # the same function behind a deep decode. The cone is copied then.
-        depth = new.level.get(net, 0) + LATE_LEVELS
-        if value in by_value and not weak(value) and net not in seen \
-                and (old.level.get(by_value[value][0], 0) <= depth or not inst or new.kind(new.instances[inst][0]) != "logic"):
-            built[net] = ("net", by_value[value][0])
-            reused[net] = by_value[value][0]
-            return built[net]
-        if value ^ MASK in by_value and not weak(value) and net not in seen \
-                and (old.level.get(by_value[value ^ MASK][0], 0) < depth or not inst or new.kind(new.instances[inst][0]) != "logic"):
-            source = by_value[value ^ MASK][0]
-            if source in inverted_nets:
-                built[net] = inverted_nets[source]
-                return built[net]
-            name = f"{args.prefix}_{len(cells)}"
-            output = new_net()
-            cells.append((name, "INVx1_ASAP7_75t_L", {"A": ("net", source), "Y": ("new", output)}))
-            built[net] = ("new", output)
-            inverted_nets[source] = built[net]
-            return built[net]
-        if not inst:
-            raise PlanError(f"new net {net} has no driver and no existing equal")
-        master, pins = new.instances[inst]
-        # synthesis buffers are left to the repair of the routed design
-        if re.match(r"BUFx", master):
-            built[net] = build(pins["A"])
-            return built[net]
-        if new.kind(master) != "logic":
-            raise PlanError(f"new net {net} comes from {inst} ({master}), which has no existing equal")
-        output = new_net()
-        built[net] = ("new", output)
-        connections = {}
-        for pin_name, pin_net in pins.items():
-            if new.direction(master, pin_name) == "output":
-                connections[pin_name] = ("new", output) if new.canonical(pin_net) == net else None
-            else:
-                connections[pin_name] = build(pin_net)
-        cells.append((f"{args.prefix}_{len(cells)}", master, {p: c for p, c in connections.items() if c}))
-        return built[net]
-
-    targets = {}
-    for key in added + changed:
-        targets[key] = build(new.instances[new_registers[key]][1]["D"])
+    # The cones are planned again until yosys proves every reused net equal
+    # to the net of the new netlist that it stands for. Random patterns alone
+    # took a net that differs only for a rare command.
+    banned = set()
+    for round_index in range(MAX_ROUNDS):
+        cells, targets, reused = plan(new, old, new_signal, by_value, added, changed, new_registers, seen,
+                                      banned, args.prefix)
+        failed = prove(new, old, old_renamed, inverted, sorted(reused.items()), args.lib_dir, args.work)
+        print(f"cones: round {round_index + 1}, {len(cells)} cells, {len(reused)} existing nets reused, "
+              f"{len(failed)} of them not equal")
+        if not failed:
+            break
+        print("cones: not equal " + " ".join(f"{a}={b}" for a, b in sorted(failed)))
+        banned |= failed
+    else:
+        raise PlanError(f"reused nets still not proved after {MAX_ROUNDS} rounds")
 
     def tcl_net(reference):
         kind = reference[0]

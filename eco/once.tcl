@@ -521,7 +521,7 @@ if {$step eq "logic"} {
     }
     report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.setup.rpt
     report_checks -path_delay min -group_path_count 20 -digits 1 -fields {slew cap fanout} > $report.hold.rpt
-    set eco_pins [get_pins -quiet -of_objects [get_cells {eco_once_* *.once* *.enabled* *stage_once* reg_rdata[26]*}]]
+    set eco_pins [get_pins -quiet -of_objects [get_cells {eco_once_* *.once* *.enabled* *stage_once* reg_rdata\\[26\\]*}]]
     report_checks -path_delay max -through $eco_pins -digits 1 > $report.new_setup.rpt
     report_checks -path_delay min -through $eco_pins -digits 1 > $report.new_hold.rpt
 }

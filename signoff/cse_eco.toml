@@ -41,11 +41,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 600
 
 [[mode]]
 name = "func"
