@@ -62,6 +62,9 @@ if {$step eq "logic"} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
+    # routing layers and adjustment of the flow's global route
+    set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
     global_route -start_incremental
 
     # the plan
@@ -486,7 +489,11 @@ if {$step eq "logic"} {
     write_db $out/7_1_eco_grt.odb
 } elseif {$step eq "route"} {
     read_db $out/7_1_eco_grt.odb
+    file delete -force $report.drc.rpt
     detailed_route -output_drc $report.drc.rpt -verbose 1
+    if {![file exists $report.drc.rpt]} {
+        stop "eco: the detailed route wrote no violation report"
+    }
     if {[file size $report.drc.rpt] > 0} {
         write_db $out/7_2_eco_route_drc.odb
         stop "eco: the detailed route left violations, see $report.drc.rpt"
