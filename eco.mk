@@ -54,8 +54,10 @@ ECO_THREADS := 4
 ECO_RUN      = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_FLOW)/once_plan.tcl openroad -threads $(ECO_THREADS) -no_splash -exit
 # The enable flops keep their cells and take the names of the new registers.
 ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].enabled
-# Detailed routing waits for this much free memory, in GB.
-ECO_MEMORY_GB := 18
+# Detailed routing waits for this much free memory, in GB. Even with only the
+# touched nets guided, the router's workers cover the whole die, and a trial
+# held 18.6 GB at a fifth of its first iteration.
+ECO_MEMORY_GB := 30
 
 .PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks
 

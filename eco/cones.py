@@ -45,7 +45,7 @@ def register_key(name):
 def read_liberty(lib_dir):
     # kind of each cell: logic, register, gate (clock gate) or box (a macro, or a cell without functions)
     cells = {}
-    for path in sorted(glob.glob(f"{lib_dir}/*.lib")):
+    for path in sorted(path for path in glob.glob(f"{lib_dir}/*.lib") if not path.endswith("_FF.lib")):
         text = open(path).read()
         starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text)]
         for index, (start, name) in enumerate(starts):
@@ -464,7 +464,7 @@ def prove(new, old, old_renamed, inverted, pairs, lib_dir, work):
             out.write("".join(f"  input {port};\n" for port in ports))
             out.write("".join(f"  output {port};\n" for port in outputs))
             out.write("\n".join(body) + "\nendmodule\n")
-    libraries = " ".join(path for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*.lib")) if "_SEQ_" not in path)
+    libraries = " ".join(path for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*_SS.lib")) if "_SEQ_" not in path)
     script = (f"read_liberty -ignore_miss_func {libraries}; read_verilog {work}/cones.v; hierarchy -check; flatten; "
               f"equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; equiv_status")
     result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)

@@ -480,6 +480,15 @@ if {$step eq "logic"} {
     }
     global_route -end_incremental -congestion_report_file $report.congestion.rpt
     puts "eco: [dict size $touched] nets touched, $rerouted routed nets lose their wires"
+
+    # The untouched nets give up their guides, so that the detailed route
+    # takes only the touched nets. With every guide kept it routed the whole
+    # block again.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
     set summary [open $report.summary.rpt w]
     puts $summary "cells added [llength $new_cells]"
     puts $summary "registers added [dict size $new_register]"
