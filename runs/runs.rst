@@ -532,6 +532,46 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Hand-off views`_
+   * - eco-4
+     - 0bdb8d6 on the tree database of the release rebuild
+     - one-shot ECO, logic stage, plan by random patterns only; equivalence failed at 172 registers
+     - +1.3 (new paths, placement)
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-5
+     - d16a294 on the same database
+     - one-shot ECO, logic stage, reused nets proved; equivalence and frozen pass
+     - +3.3 (new paths, placement)
+     - `-`
+     - +31.8 (FF)
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-6, eco-7
+     - d16a294 on a copy of the release database
+     - one-shot ECO, trial detailed routes, stopped at 10% and 20% of iteration 0
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-8
+     - cfabae9 on the release database
+     - one-shot ECO, logic stage done (235 cells), detailed route stopped by DRT-1231
+     - +70.4 (new paths, placement)
+     - `-`
+     - +12.3 (FF)
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
@@ -547,3 +587,4 @@ A dash marks a figure that the stage does not produce.
 .. _Read-lane inputs in shift mode: shift_hold.rst
 .. _Outline: outline.rst
 .. _Second closing run: closing_run_2.rst
+.. _One-shot descriptor ECO: eco_once.rst

@@ -1,0 +1,163 @@
+=========================
+One-shot descriptor ECO
+=========================
+
+The one-shot descriptor change (DESC_STAGE0 bit 26) is applied to the routed
+database of release 1.2 by a script, while the frozen RTL and flow still
+rebuild that database. The release database used here is the one that a
+clean ``make signoff`` wrote (build/flow/6_final.odb, sign-off OPEN on the
+transmit window only). The patched copy of the RTL is synthesised with the
+frozen script into build/eco/synth, and the ECO runs in build/eco/flow at
+four threads (``make eco-flow``).
+
+Method
+======
+
+``eco/cones.py`` compares the patched synthesis with the release netlist.
+Both are simulated over 16,896 random patterns with every register, macro
+output and port as an input, registers paired by name. The registers whose
+next state, clock or existence differs are the ECO's. Their fan-in cones in
+the patched netlist are copied, and every net of the cone that the release
+already computes is reused instead. Every reused net is then proved equal to
+the one it stands for with yosys (``equiv_simple``, registers cut), and a net
+that fails is planned again without it. ``eco/once.tcl`` applies the plan:
+cells are placed at the centre of the cells on their nets and legalised
+with every release cell locked, new flops hang on the nearest clock-tree leaf
+of their clock, the touched nets lose their wires, and only they are routed
+again.
+
+The enable flops of the descriptors keep their cells and places and are
+renamed to the patched RTL's registers (``u_fault_injector.descriptor[n].enabled``),
+so that equivalence pairs them by name. ``[frozen]`` lists their old names
+under ``except``, which is why the frozen check counts ten removed cells.
+
+Scan
+====
+
+The frozen flow makes every flop a scan flop, and the scan shift check fails
+on a scan flop outside the chains, so the eleven new flops are SDFHx1 and are
+stitched in. Each one enters its chain just ahead of the nearest scan flop on
+its own clock leaf and takes that flop's scan enable, so the new link sees no
+skew between leaves. The ten enable flops move from their descriptor's gated
+leaf to a core_clk leaf. Left at their old places in the chains, their links
+between the gated leaf and the free clock missed hold in shift by up to 39 ps
+(run eco-4, placement estimates), so each leaves its chain, whose link then
+runs past it through any hold cells it had, and enters again ahead of a flop
+on its new leaf. The chains stay in their clock domains, and the scan ports
+and the ``[inserted]`` table are unchanged.
+
+Runs
+====
+
+eco-4 planned on the tree database of the clean rebuild with random patterns
+alone. The sign-off command's equivalence failed at ten enable flops:
+``cmd_read`` had been taken for ``cmd_read`` with the read queue not full,
+because the two differ only when the queue is full and a read arrives, which
+the patterns hit about once in 2,000. The proof of every reused net followed.
+
+.. code-block:: text
+
+   fail registers: 172 of 12231 registers' next states differ from the synthesised netlist:
+        u_fault_injector.descriptor[0].enabled, ...
+
+eco-5 repeated the plan with the proof, which took three rounds (six and then
+five nets refused). Equivalence and the frozen check passed on that trial.
+Two trial routes followed on a copy of the release database. eco-6 kept the
+guides of every net, and the router worked through the whole block. It ended
+by a signal at 10% of its first iteration, at 12.8 GB. eco-7 cleared the
+guides of the untouched nets (11,286 guides against 645,086), and was stopped
+at 20% of its first iteration, at 18.6 GB, while free memory fell to 3 GB
+beside another run's detailed route.
+
+eco-8 is the ECO on the release database. Its plan and logic stage:
+
+.. code-block:: text
+
+   cones: round 3, 224 cells, 295 existing nets reused, 0 of them not equal
+   cones: 11 registers added, 11 changed, 10 moved to another clock, 224 cells, 295 existing nets reused
+   eco: 235 cells added, 11 registers take a new next state
+   eco: new cells legalised, at most 7.46 um from their start
+   eco SS: worst setup slack 70.4 ps, worst hold slack 81.1 ps through the new cells
+   eco: 526 nets touched, 291 routed nets lose their wires
+
+Repair (sizing and threshold swap of the new cells only) changed nothing. No
+release cell moved or changed size. One release gate, the old next-state
+gate of ``reg_rdata[26]``, now drives nothing and stays in place, since no
+release cell is removed. The detailed route stopped in its first iteration:
+
+.. code-block:: text
+
+   Completing 50% with 1046 violations.
+   [ERROR DRT-1231] Pin u_rx_lane1.u_fifo.entries\[401\]$_DFF_P_/SE does not have access point
+
+The pin's net (net2429) was not touched and kept its wire, and no new cell
+stands near it, which is the failure that the ECO stage met in eco-2 (`ECO`_).
+The router takes the pins of a net that keeps its wire from the wire's ends,
+with or without guides. Routing every net again, as ``make eco`` does,
+would clear it but is a route of the whole block. Holding the untouched nets
+as special wires, so that the router sees them as fixed shapes, is the next
+step.
+
+.. _ECO: eco.rst
+
+Results of eco-8
+================
+
+The checks below ran on the database of the logic stage
+(build/eco/flow/7_1_eco_grt.odb), whose new and touched nets are not routed,
+so its timing is from placement estimates.
+
+.. table:: New paths of eco-8 at placement, functional mode (shift mode gives the same hold)
+
+   ======  =====  ==============================================================  =========
+   Corner  Check  Path                                                            Slack
+   ======  =====  ==============================================================  =========
+   SS      setup  bus_addr[8] to reg_rdata[26] (descriptor readback)              +70.4 ps
+   SS      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled/SI    +39.1 ps
+   FF      setup  bus_addr[8] to reg_rdata[26]                                    +496.0 ps
+   FF      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled/SI    +12.3 ps
+   ======  =====  ==============================================================  =========
+
+.. table:: Release database against eco-8 (logic stage)
+
+   ============================  =======================  ===========================================
+   Item                          Release 1.2 rebuild      eco-8
+   ============================  =======================  ===========================================
+   Registers                     12,220                   12,231
+   Standard cells placed         54,130                   54,365
+   SLVT share                    3.80%                    3.78%
+   Placed utilisation            59.4%                    59.5%
+   Cells moved, resized          `-`                      0, 0
+   Cells added, removed          `-`                      245 (235 new, 10 renamed), 10 (renamed)
+   Nets rerouted                 `-`                      291 routed nets unwired, 526 touched
+   Equivalence                   12,220 registers         PASS, 12,231 registers
+   Gate-level simulation         22 of 22                 24 of 24
+   Structure, crossings          pass                     pass (2,653 crossings)
+   Scan shift                    PASS, 12,212 flops       PASS, 12,223 flops, capture PASS
+   Routing, DRC, LVS, timing     pass (tx window open)    not reached
+   ============================  =======================  ===========================================
+
+The sign-off lines of eco-8 (``-D stage=7_1_eco_grt``, with ``--only``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  frozen       6 of 6 items passed, 144 s
+   PASS  gatesim      24 of 24 items passed, 223 s
+   figures: crossings=2653 cells_added=245 cells_removed=10 cells_resized=0 cells_moved=0 nets_rerouted=291
+
+The ECO's own goals passed there. The specification's two goals (throughput
+and die area) need a whole run. The project's checks on the same database:
+the scan shift simulation passed on all sixteen chains, the cell report
+passed (SLVT 3.78%), ``make eco-check`` proved the 22 planned next states and
+``make eco-check-bad`` refused the release netlist. The reset simulation,
+which runs on RTL, passed with the RTL part of the patch.
+
+Not run or not reached
+======================
+
+The detailed route did not finish, so eco-8 has no routed database, GDS or
+SPEF. The whole ECO sign-off (``make eco-signoff``), timing on extracted
+parasitics, the hold report and the clock report were not run, and the
+transmit window's rows for this configuration were not added to the pending
+list.
