@@ -238,7 +238,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      if (test_name != "resets" && test_name != "log") begin
-@@ -2635,6 +2636,432 @@
+@@ -2635,6 +2636,810 @@
      check_entry(region_c);
    endtask
  
@@ -646,25 +646,403 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +    check_once_words(0);
 +  endtask
 +
++  // the descriptor of the interface examples: rank 1, bank group 2, bank 3, row 0x123, DQ 0 on beat 0
++  localparam bit [7:0] CASE_REGION = 8'h2B;
++  localparam bit [17:0] CASE_ROW = 18'h00123;
++  localparam bit [31:0] ARMED_WORD0 = 32'h84AC_0123;
++  localparam bit [31:0] FIRED_WORD0 = 32'h04AC_0123;
++
++  function automatic descriptor_t case_descriptor(int device);
++    return one_shot(make_descriptor(CASE_REGION, 0, CASE_ROW, device, 4'h1, 16'h0001));
++  endfunction
++
++  task automatic expect_word0(int index, bit [31:0] value, string what);
++    reg_expect(REG_DESC_BASE + 12'(2*index), value, 32'hFFFF_FFFF, $sformatf("DESC_%0d word 0 %s", index, what));
++  endtask
++
++  task automatic once_staging();
++    descriptor_t spent = case_descriptor(4);
++    spent.enable = 0;
++    begin_step("(once) DESC_STAGE0 reads once back as written, and the staging words stay for the next commit");
++    reg_write(REG_DESC_STAGE0, ARMED_WORD0);
++    reg_expect(REG_DESC_STAGE0, ARMED_WORD0, 32'hFFFF_FFFF, "DESC_STAGE0 with once set");
++    reg_write(REG_DESC_STAGE0, 32'h80AC_0123);
++    reg_expect(REG_DESC_STAGE0, 32'h80AC_0123, 32'hFFFF_FFFF, "DESC_STAGE0 with once clear");
++    set_descriptor(0, case_descriptor(2));
++    reg_write(REG_DESC_STAGE1, descriptor_word1(case_descriptor(3)));
++    reg_write(REG_DESC_COMMIT, 1);
++    expect_word0(1, ARMED_WORD0, "committed after a write of DESC_STAGE1 alone");
++    issue(once_read(CASE_REGION, CASE_ROW));
++    drain();
++    expect_word0(0, FIRED_WORD0, "after the read that fired two one-shots");
++    expect_word0(1, FIRED_WORD0, "after the read that fired two one-shots");
++    check_once_words(1);
++
++    begin_step("(once) a fired one-shot and one committed with enable clear read back alike and match nothing");
++    set_descriptor(2, spent);
++    expect_word0(2, FIRED_WORD0, "committed with once set and enable clear");
++    expect_word0(0, FIRED_WORD0, "fired");
++    issue(once_read(CASE_REGION, CASE_ROW));
++    drain();
++    for (int n = 0; n < 3; n++) set_descriptor(n, '0);
++  endtask
++
++  // the register read and the commit must both finish before half A of the fired read reaches slot M
++  task automatic once_in_flight();
++    burst_item fired;
++    bit [31:0] word;
++    int sample;
++    begin_step("(once) the fired read is corrupted and reported though DESC_n word 0 reads enable 0 before its slot");
++    set_descriptor(0, case_descriptor(2));
++    fired = once_read(CASE_REGION, CASE_ROW);
++    align_request(0, sample);
++    planned_command[sample - 2] = fired;
++    reg_read(REG_DESC_BASE, word);
++    $display("once: DESC_0 word 0 read back %0d cycles before the fired read's half A reached slot M", fired.word + frame - 1 - cycle);
++    if (cycle >= fired.word + frame - 1) fail("bench: DESC_0 word 0 was read after half A of the fired read reached slot M");
++    if (word != FIRED_WORD0)
++      fail($sformatf("DESC_0 word 0 read while the fired read is in flight: expected %h got %h", FIRED_WORD0, word));
++    drain();
++    expect_word0(0, FIRED_WORD0, "after the fired burst");
++
++    begin_step("(once) a commit of the same index before half A of the fired read starts strips that read");
++    set_descriptor(0, case_descriptor(2));
++    fired = once_read(CASE_REGION, CASE_ROW);
++    fired.alternatives = 2;
++    fired.seen = 3'b010;
++    fired.ctx[1] = once_context(fired.cmd, 0, 0);
++    commit_index = 0;
++    commit_old = case_descriptor(2);
++    commit_new = case_descriptor(2);
++    align_request(0, sample);
++    planned_command[sample - 2] = fired;
++    reg_write(REG_DESC_COMMIT, 0);
++    $display("once: commit acknowledged %0d cycles before the fired read's half A reached slot M", fired.word + frame - 1 - cycle);
++    if (cycle >= fired.word + frame - 1) fail("bench: the commit was acknowledged after half A of the fired read reached slot M");
++    expect_word0(0, ARMED_WORD0, "armed again while the read that fired it is in flight");
++    drain();
++    issue(once_read(CASE_REGION, CASE_ROW));
++    drain();
++    expect_word0(0, FIRED_WORD0, "after a read taken after the second commit");
++    set_descriptor(0, '0);
++  endtask
++
++  // Reads to row 0x00C every second edge put a half A in slot M every other cycle. The train is placed so that the
++  // commit is held back in two of the four trials, and a read to the old row 0x00A, which fires the old one-shot, is
++  // taken one or two edges before the edge at which the commit loads. The new contents must load with enable as
++  // written in every trial.
++  task automatic once_held_commit();
++    descriptor_t old = one_shot(make_descriptor(8'h4D, 0, 18'h0000A, 6, 4'hF, 16'hFFFF));
++    descriptor_t fresh = one_shot(make_descriptor(8'h4D, 0, 18'h0000B, 6, 4'hF, 16'hFFFF));
++    string kinds = "";
++    begin_step("(once) a commit held back by a half A in slot M loads enable with the other fields");
++    if (commit_delay < 0) begin
++      fail("held commit: the commit sweep gave no commit cycle");
++      return;
++    end
++    commit_index = 4;
++    commit_old = old;
++    commit_new = fresh;
++    for (int offset = -2; offset <= 1; offset++) begin
++      int sample;
++      int parity = (offset + rd_latency) & 1;
++      burst_item items[$];
++      set_descriptor(4, old);
++      reg_write(REG_DESC_STAGE0, descriptor_word0(fresh));
++      align_request(12, sample);
++      for (int edge_at = sample + commit_delay - rd_latency - 8 + parity; edge_at <= sample + commit_delay + 8; edge_at += 2) begin
++        burst_item item = once_read(8'h4D, edge_at == sample + commit_delay + offset ? 18'h0000A : 18'h0000C);
++        if (edge_at == sample + commit_delay + offset) begin
++          item.alternatives = 2;
++          item.seen = 3'b010;
++          item.ctx[1] = once_context(item.cmd, 4, 0);
++        end
++        planned_command[edge_at] = item;
++        items.push_back(item);
++      end
++      repeat (12) @(posedge pins.cfg_clk);
++      reg_write(REG_DESC_COMMIT, 4);
++      while (!items[items.size() - 1].processed) tick();
++      check_once_words(4);
++      kinds = {kinds, $sformatf(" %s%0d", parity ? "held" : "free", offset)};
++    end
++    drain();
++    issue(once_read(8'h4D, 18'h0000B));
++    drain();
++    check_once_words(4);
++    $display("once: held commit trials (commit held back or free, old row read at offset from the commit cycle):%s", kinds);
++    set_descriptor(4, '0);
++  endtask
++
++  // The first read of a trial is taken at a chosen offset from the core edge that samples the commit request, the
++  // second after cfg_ack and the first. Exactly one of the two fires the new one-shot.
++  task automatic once_commit_window();
++    int offsets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 14, 20};
++    string kinds = "";
++    int last_stripped = -1000;
++    int first_new = 1000;
++    int after_ack = 0;
++    descriptor_t old = case_descriptor(2);
++    descriptor_t fresh = case_descriptor(5);
++    begin_step("(once) a read taken while a DESC_COMMIT of its one-shot is open, from the request to past cfg_ack");
++    commit_index = 0;
++    commit_old = old;
++    commit_new = fresh;
++    reg_write(REG_DESC_STAGE0, descriptor_word0(old));
++    for (int t = 0; t < offsets.size(); t++) begin
++      int sample;
++      int ack_edge;
++      burst_item early = once_read(CASE_REGION, CASE_ROW);
++      burst_item late = once_read(CASE_REGION, CASE_ROW);
++      reg_write(REG_DESC_STAGE1, descriptor_word1(old));
++      reg_write(REG_DESC_COMMIT, 0);
++      reg_write(REG_DESC_STAGE1, descriptor_word1(fresh));
++      align_request(0, sample);
++      early.alternatives = 3;
++      early.seen = 3'b110;
++      early.ctx[1] = once_context(early.cmd, 0, 0);
++      early.ctx[2] = once_context(early.cmd, 0, 1);
++      late.alternatives = 3;
++      late.seen = 3'b110;
++      late.ctx[1] = once_context(late.cmd, 0, 0);
++      late.ctx[2] = once_context(late.cmd, 0, 1);
++      planned_command[sample + offsets[t]] = early;
++      reg_write(REG_DESC_COMMIT, 0);
++      ack_edge = cycle;
++      while (!early.issued) tick();
++      issue(late);
++      while (!late.processed) tick();
++      kinds = {kinds, early.category == 2 ? "N" : "S"};
++      if (early.category == late.category)
++        fail($sformatf("commit window: reads %0d edges after the sample and after cfg_ack both %s", offsets[t],
++                       early.category == 2 ? "used the new one-shot" : "went without it"));
++      if (early.category == 2 && offsets[t] < first_new) first_new = offsets[t];
++      if (early.category == 1 && offsets[t] > last_stripped) last_stripped = offsets[t];
++      if (early.command_edge > ack_edge) begin
++        after_ack++;
++        if (early.category != 2) fail($sformatf("commit window: a read taken after cfg_ack went without the new one-shot"));
++      end
++      check_once_words(0);
++      if (t == offsets.size() - 1 && after_ack == 0 && offsets[t] <= ack_edge - sample) offsets.push_back(ack_edge - sample + 2);
++    end
++    drain();
++    $display("once: commit window, reads %s at offsets 0 to 10, 14, 20 and %0d, %0d after cfg_ack", kinds, offsets[offsets.size() - 1],
++             after_ack);
++    if (last_stripped > first_new) fail("commit window: a read stripped by the commit was taken after one matched against the new contents");
++    if (last_stripped < 0 || first_new == 1000 || after_ack == 0) fail("bench: the commit window sweep missed one side of the commit");
++    if (commit_delay >= 0 && last_stripped != commit_delay)
++      fail($sformatf("commit window: the last read stripped by the commit was taken %0d edges after the sample, expected %0d (the edge before the commit edge)",
++                     last_stripped, commit_delay));
++    set_descriptor(0, '0);
++  endtask
++
++  // The search starts with the second read taken at the edge that first samples the request, which cannot yet see
++  // the write, so the first read always keeps its latency and lane words. The offset at which no read collides puts the write between the two reads.
++  task automatic once_latency_step();
++    int trained = rd_latency;
++    int found = -1000;
++    begin_step("(once) a read dropped for overlap leaves the one-shot to the kept read that follows");
++    set_descriptor(0, case_descriptor(2));
++    begin
++      command_t commands[$];
++      burst_item items[$];
++      burst_item other = once_read(8'h30, CASE_ROW);
++      burst_item dropped = once_read(CASE_REGION, CASE_ROW);
++      burst_item kept = once_read(CASE_REGION, CASE_ROW);
++      commands = '{other.cmd, dropped.cmd, kept.cmd};
++      items.push_back(other);
++      items.push_back(null);
++      items.push_back(kept);
++      once_train(commands, items);
++    end
++    drain();
++    reg_expect(REG_EVENTS, 1, 32'hFFFF_FFFF, "EVENTS after one read dropped for overlap");
++    reg_write(REG_EVENTS, 0);
++    expect_word0(0, FIRED_WORD0, "after the kept read");
++
++    begin_step("(once) RD_LATENCY raised between reads to one row at consecutive edges keeps both, and only the first fires");
++    for (int offset = -1; offset <= 12 && found < -999; offset++) begin
++      int sample;
++      bit [31:0] events;
++      burst_item first = once_read(CASE_REGION, CASE_ROW);
++      command_t second = once_read(CASE_REGION, CASE_ROW).cmd;
++      reg_write(REG_DESC_COMMIT, 0);
++      align_request(2, sample);
++      planned_command[sample + offset] = first;
++      fork
++        begin
++          while (cycle < sample + offset) tick();
++          raw_commands.push_back(second);
++        end
++      join_none
++      repeat (2) @(posedge pins.cfg_clk);
++      reg_write(REG_RD_LATENCY, trained + 1);
++      wait_cycles(trained + 12);
++      reg_read(REG_EVENTS, events);
++      reg_write(REG_RD_LATENCY, trained);
++      reg_write(REG_EVENTS, 0);
++      drain();
++      if (events == 0) found = offset;
++      else if (events != 1) fail($sformatf("RD_LATENCY raised: EVENTS %h after two reads", events));
++      expect_word0(0, FIRED_WORD0, "after the first of two reads");
++    end
++    $display("once: RD_LATENCY raised between the reads at %0d edges after the sample", found + 1);
++    if (found < -999) fail("RD_LATENCY raised: no offset kept both reads");
++    set_descriptor(0, '0);
++  endtask
++
++  // With RD_LATENCY 63 and a read every second edge the read queue holds the most that the ports allow. Injection
++  // and read records are off, so the reads need no data, and only DESC_0 shows the one-shot.
++  task automatic once_full_queue();
++    int trained = rd_latency;
++    command_t nop = make_command(4'h0, 8'h05, 18'h00000, 11'h000, 15'h0000);
++    begin_step("(once) at the deepest read queue a read to an armed one-shot is kept and fires it");
++    set_descriptor(0, case_descriptor(2));
++    set_ctrl(0, 0, 0, 0);
++    reg_write(REG_RD_LATENCY, 63);
++    for (int i = 0; i < 34; i++) begin
++      raw_commands.push_back(make_command(OP_READ, 8'h05, 18'h00000, 11'(16 * i), 15'(i)));
++      raw_commands.push_back(nop);
++    end
++    raw_commands.push_back(make_command(OP_READ, CASE_REGION, CASE_ROW, 11'h000, 15'h0100));
++    while (raw_commands.size() > 0) tick();
++    wait_cycles(72);
++    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS after a read every second edge at RD_LATENCY 63");
++    expect_word0(0, FIRED_WORD0, "after a read at the deepest queue");
++    reg_write(REG_RD_LATENCY, trained);
++    wait_cycles(trained + 4);
++    set_ctrl(1, 0, 1, 0);
++    set_descriptor(0, '0);
++  endtask
++
++  // The request is presented and cfg_rst_n asserted at the given time from the cfg_clk edge that would start the
++  // transfer, then withdrawn during the reset, so the transfer is never acknowledged.
++  task automatic commit_cut_by_cfg_reset(int index, realtime reset_at);
++    while (cfg_busy) @(posedge pins.cfg_clk);
++    cfg_busy = 1;
++    @(posedge pins.cfg_clk);
++    #(cfg_drive);
++    pins.cfg_req = 1;
++    pins.cfg_write = 1;
++    pins.cfg_addr = REG_DESC_COMMIT;
++    pins.cfg_wdata = index;
++    #(cfg_period - cfg_drive + reset_at);
++    pins.cfg_rst_n = 0;
++    @(posedge pins.cfg_clk);
++    #(cfg_drive);
++    pins.cfg_req = 0;
++    pins.cfg_wdata = $urandom;
++    repeat (2) @(posedge pins.cfg_clk);
++    #(cfg_drive);
++    pins.cfg_rst_n = 1;
++    cfg_busy = 0;
++  endtask
++
++  task automatic once_cfg_reset();
++    realtime cuts[3] = '{-1.0, 0.5, 1.5 * cfg_period};
++    descriptor_t spent = case_descriptor(2);
++    string outcomes = "";
++    spent.enable = 0;
++    begin_step("(once) cfg_rst_n asserted while a DESC_COMMIT of a one-shot is open");
++    foreach (cuts[i]) begin
++      bit [31:0] word;
++      set_descriptor(0, spent);
++      reg_write(REG_DESC_STAGE0, ARMED_WORD0);
++      commit_cut_by_cfg_reset(0, cuts[i]);
++      reg_read(REG_DESC_BASE, word);
++      if (word == ARMED_WORD0) model.descriptors[0].enable = 1;
++      else if (word != FIRED_WORD0) fail($sformatf("DESC_0 word 0 after a commit cut by cfg reset: %h", word));
++      if (cuts[i] < 0 && word != FIRED_WORD0) fail("a DESC_COMMIT presented while cfg_rst_n was asserted took effect");
++      outcomes = {outcomes, word == ARMED_WORD0 ? "armed " : "unchanged "};
++      issue(once_read(CASE_REGION, CASE_ROW));
++      drain();
++      expect_word0(0, FIRED_WORD0, "after a read following the cut commit");
++    end
++    $display("once: commits cut by cfg reset at -1 ns, 0.5 ns and 1.5 cfg_clk cycles left the descriptor %s", outcomes);
++    set_descriptor(0, '0);
++  endtask
++
++  // Core reset held low for two cycles, the least allowed. Descriptors 0 to 4 have fired, 5 to 9 are armed and a
++  // commit is open across the reset. The second reset has a DESC_STAGE0 write in the first cfg_clk cycle after it.
++  task automatic once_short_reset();
++    descriptor_t other = case_descriptor(2);
++    other.row = CASE_ROW + 1;
++    begin_step("(once) core reset held two cycles with one-shots fired and armed, reads queued and a commit open across it");
++    set_descriptor(0, case_descriptor(2));
++    for (int n = 1; n < descriptors_built; n++) begin
++      if (n == descriptors_built / 2) reg_write(REG_DESC_STAGE0, descriptor_word0(other));
++      reg_write(REG_DESC_COMMIT, n);
++    end
++    for (int i = 0; i < 3; i++) issue(once_read(CASE_REGION, CASE_ROW));
++    wait_cycles(4);
++    expect_word0(0, FIRED_WORD0, "before core reset");
++    expect_word0(descriptors_built - 1, descriptor_word0(other), "before core reset");
++    issue(once_read(CASE_REGION, CASE_ROW + 1));
++    issue(once_read(CASE_REGION, CASE_ROW));
++    fork
++      reg_write(REG_DESC_COMMIT, descriptors_built - 1);
++      begin
++        wait_cycles(8);
++        core_reset(2, 0.35 * period);
++      end
++    join
++    reg_expect(REG_DESC_STAGE0, 0, 32'hFFFF_FFFF, "DESC_STAGE0 after core reset");
++    reg_expect(REG_DESC_STAGE1, 0, 32'hFFFF_FFFF, "DESC_STAGE1 after core reset");
++    for (int n = 0; n < descriptors_built; n++) begin
++      reg_expect(REG_DESC_BASE + 12'(2*n), 0, 32'hFFFF_FFFF, $sformatf("DESC_%0d word 0 after core reset", n));
++      reg_expect(REG_DESC_BASE + 12'(2*n + 1), 0, 32'hFFFF_FFFF, $sformatf("DESC_%0d word 1 after core reset", n));
++    end
++
++    begin_step("(once) DESC_STAGE0 written in the first cfg_clk cycle after a two-cycle core reset, then committed and fired");
++    fork
++      begin
++        while (pins.core_rst_n) @(pins.core_rst_n);
++        while (!pins.core_rst_n) @(pins.core_rst_n);
++        reg_write(REG_DESC_STAGE0, ARMED_WORD0);
++      end
++      core_reset(2, 0.35 * period);
++    join
++    reg_expect(REG_DESC_STAGE0, ARMED_WORD0, 32'hFFFF_FFFF, "DESC_STAGE0 written in the first cycle after core reset");
++    reg_write(REG_DESC_STAGE1, descriptor_word1(case_descriptor(2)));
++    reg_write(REG_DESC_COMMIT, 0);
++    expect_word0(0, ARMED_WORD0, "committed after core reset");
++    train();
++    set_ctrl(1, 0, 1, 0);
++    reg_write(REG_THRESHOLD, 0);
++    for (int i = 0; i < 2; i++) issue(once_read(CASE_REGION, CASE_ROW));
++    drain();
++    expect_word0(0, FIRED_WORD0, "after two reads");
++  endtask
++
 +  // +once=NAME runs one part alone
 +  task automatic run_once();
 +    string part = "all";
 +    void'($value$plusargs("once=%s", part));
-+    read_delay = 40;
-+    write_delay = 37;
++    read_delay = 52;
++    write_delay = 49;
 +    start_block();
 +    set_ctrl(1, 0, 1, 0);
 +    reg_write(REG_THRESHOLD, 0);
 +    if (part == "all" || part == "readback") once_readback();
++    if (part == "all" || part == "staging") once_staging();
 +    if (part == "all" || part == "single") once_single();
++    if (part == "all" || part == "flight") once_in_flight();
 +    if (part == "all" || part == "plain") once_with_plain();
 +    if (part == "all" || part == "consecutive") once_consecutive();
++    if (part == "all" || part == "latency") once_latency_step();
++    if (part == "all" || part == "queue") once_full_queue();
 +    if (part == "all" || part == "every") once_every_index();
 +    if (part == "all" || part == "empty") once_empty_masks();
 +    if (part == "all" || part == "commit") once_commit_sweep();
 +    if (part == "all" || part == "commit") once_hold_back();
++    if (part == "held" && commit_delay < 0) once_commit_sweep();
++    if (part == "all" || part == "held") once_held_commit();
++    if (part == "all" || part == "window") once_commit_window();
++    if (part == "all" || part == "cfg_reset") once_cfg_reset();
 +    if (part == "all" || part == "reset") once_reset();
-+    if (!(part inside {"all", "readback", "single", "plain", "consecutive", "every", "empty", "commit", "reset"}))
++    if (part == "all" || part == "short_reset") once_short_reset();
++    if (!(part inside {"all", "readback", "staging", "single", "flight", "plain", "consecutive", "latency", "queue", "every",
++                       "empty", "commit", "held", "window", "cfg_reset", "reset", "short_reset"}))
 +      fail($sformatf("unknown part %s of the run once", part));
 +  endtask
 +
