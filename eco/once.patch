@@ -238,7 +238,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      if (test_name != "resets" && test_name != "log") begin
-@@ -2635,6 +2636,810 @@
+@@ -2635,6 +2636,811 @@
      check_entry(region_c);
    endtask
  
@@ -729,7 +729,7 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +
 +  // Reads to row 0x00C every second edge put a half A in slot M every other cycle. The train is placed so that the
 +  // commit is held back in two of the four trials, and a read to the old row 0x00A, which fires the old one-shot, is
-+  // taken one or two edges before the edge at which the commit loads. The new contents must load with enable as
++  // taken one or three edges before the edge at which the commit loads. The new contents must load with enable as
 +  // written in every trial.
 +  task automatic once_held_commit();
 +    descriptor_t old = one_shot(make_descriptor(8'h4D, 0, 18'h0000A, 6, 4'hF, 16'hFFFF));
@@ -837,7 +837,8 @@ diff -ruN base/tb/cse_tb.sv src/tb/cse_tb.sv
 +  endtask
 +
 +  // The search starts with the second read taken at the edge that first samples the request, which cannot yet see
-+  // the write, so the first read always keeps its latency and lane words. The offset at which no read collides puts the write between the two reads.
++  // the write, so the first read always keeps its latency and lane words. The offset at which no read collides puts
++  // the write between the two reads.
 +  task automatic once_latency_step();
 +    int trained = rd_latency;
 +    int found = -1000;
