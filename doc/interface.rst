@@ -465,11 +465,13 @@ other. Reserved bits read as zero. All reset values are those after core reset.
    * - 0x040
      - DESC_STAGE0
      - RW
-     - word 0 of a descriptor, fields in `Fault descriptors`_ (0)
+     - word 0 of a descriptor, fields in `Fault descriptors`_ (0). Reads back as written,
+       once included. Keeps its value until written again or core reset
    * - 0x041
      - DESC_STAGE1
      - RW
-     - word 1 of a descriptor, fields in `Fault descriptors`_ (0)
+     - word 1 of a descriptor, fields in `Fault descriptors`_ (0). Keeps its value until
+       written again or core reset
    * - 0x042
      - DESC_COMMIT
      - WO
@@ -479,7 +481,8 @@ other. Reserved bits read as zero. All reset values are those after core reset.
      - DESC_n word 0
      - RO
      - descriptor n in the layout of DESC_STAGE0 (0), zero for n ≥ FAULT_DESCRIPTORS.
-       enable reads 0 once a one-shot descriptor has fired
+       enable reads 0 once a one-shot descriptor has fired, the same as for one
+       committed with enable clear
    * - 0x101 + 2n
      - DESC_n word 1
      - RO
@@ -495,7 +498,10 @@ Each descriptor has two words. Software writes them into DESC_STAGE0 and
 DESC_STAGE1 and then writes the descriptor's index to DESC_COMMIT, which copies
 both words into the descriptor at one core_clk edge, the commit edge. The
 commit edge lies between the register request and its cfg_ack. DESC_n word 0
-and word 1 read the descriptor back in the same layout.
+and word 1 read the descriptor back in the same layout. The staging words keep
+their contents until they are written again or core reset clears them, so a
+second commit after a write of DESC_STAGE1 alone copies the same word 0, once
+included.
 
 .. list-table:: Word 0 (DESC_STAGE0, DESC_n word 0)
    :header-rows: 1
@@ -565,10 +571,17 @@ matches exactly one read command, the first read taken at or after its commit
 edge that it matches and that is kept (not dropped under the rules of `Bursts
 that meet on the lanes`_). Its enable is clear from the next core_clk edge on,
 so word 0 then reads enable 0 with once still 1, and no later command matches
-it until it is committed again. The burst of that read is corrupted and
-reported like that of any matched read. A descriptor committed with once set
+it until it is committed again. The burst of that read is corrupted while
+CTRL.inject_en is set and reported while CTRL.rec_read_en is set and the log
+has room, like that of any matched read, unless the same index is committed
+again before its half A starts. Word 0 of a descriptor committed with once set
+and enable clear reads the same as that of a one-shot descriptor that has
+fired, so software that needs to tell them apart keeps its own record of what
+it committed. A descriptor committed with once set
 and enable clear matches nothing. The frozen RTL of release 1.1 has no
-one-shot descriptors, and there bit 26 reads as zero.
+one-shot descriptors, and there bit 26 reads as zero. Software finds out
+whether a block has them by writing DESC_STAGE0 with once set and reading it
+back, because a block without them reads bit 26 as zero.
 
 Order rules
 ===========
@@ -661,11 +674,15 @@ taken, and K is the commit edge of a DESC_COMMIT to the same index.
    * - Case
      - Outcome
    * - reads that it matches taken at E and E + 1, both to the same row
-     - The read at E fires the descriptor if it is kept. The read at E + 1 is not matched
-       by it, whether it is kept or dropped
+     - If the read at E is kept, it fires the descriptor and the read at E + 1 is not
+       matched by it. If the read at E is dropped, the descriptor stays armed and the read
+       at E + 1 fires it if it is kept. With one RD_LATENCY a kept read at E always makes
+       the read at E + 1 collide, so both are kept only if RD_LATENCY is raised between them
    * - a read that it matches is dropped for overlap or for a full queue
      - The descriptor does not fire and stays armed for the next read that it matches and
-       that is kept. The dropped read is counted in EVENTS as any other
+       that is kept. The dropped read is counted in EVENTS as any other. A drop for a full
+       queue cannot occur, because at most 31 of the 32 contexts of one direction are ever
+       in use (*ROTANEV-CSE specification*, section Queue depth)
    * - a one-shot and a plain descriptor match one read
      - Both match. The burst is corrupted by both, and its record gives the lower index.
        The one-shot descriptor fires and the plain one stays enabled for later reads
@@ -685,20 +702,33 @@ taken, and K is the commit edge of a DESC_COMMIT to the same index.
    * - commit of the same index with E at K or after
      - The read is matched against the new contents, and fires them if they are a one-shot
        descriptor
+   * - a read that it matches taken while a DESC_COMMIT of the same index is open, from
+       the register request to cfg_ack
+     - Either the read is taken before K, so it uses up the old one-shot, is not corrupted
+       by the descriptor and reports no match with it, and the new contents are armed as
+       written. Or it is taken at K or after and is matched against the new contents.
+       Which one is free, but every read taken after a read that was matched against the
+       new contents is matched against them too, and so is every read taken after cfg_ack
    * - a commit of the same contents after the descriptor has fired
-     - arms it again
+     - arms it again. If the commit falls before half A of the read that fired the
+       descriptor starts, that read loses its match and is neither corrupted nor reported
    * - DESC_n word 0 read against the read that fires it
      - once reads as committed. enable reads 0 if the read was taken before the register
-       request, and the value before or after the clear, free, if it was taken while the
-       register read is open
+       request, 1 if it is taken after cfg_ack, and the value before or after the clear,
+       free, if it is taken while the register read is open
    * - core_rst_n between the commit and a read that it matches, or between that read and
        its burst
      - Every descriptor, one-shot or plain, and both staging words are cleared, and reads
        in flight are discarded. A one-shot descriptor that has not fired does not fire
-       after the reset, and must be committed again. The first command taken after the
-       reset matches no descriptor
+       after the reset, and must be committed again. No descriptor matches until one is
+       committed after the reset. A DESC_COMMIT that is open across the reset is carried
+       out again after it, onto the cleared staging words, and acknowledged, so its
+       descriptor reads zero
    * - cfg_rst_n or a lane restart
-     - Descriptors keep their contents, and an armed one-shot descriptor stays armed
+     - Descriptors keep their contents, and an armed one-shot descriptor stays armed. A
+       DESC_COMMIT that is open when cfg_rst_n is asserted may or may not have been
+       carried out. DESC_n word 0 shows which, and a read that the descriptor matches is
+       corrupted exactly when word 0 reads the committed contents with enable set
 
 Register access and bursts on one entry
 ---------------------------------------

@@ -71,7 +71,10 @@ estimates.
 The number of fault descriptors is the top parameter ``FAULT_DESCRIPTORS``
 (8 to 24), which changes no throughput or latency. It is set to 10, the value
 whose first synthesis comes nearest the planned 50,000 cells (53,741 cells at
-16 descriptors, 50,024 at 10).
+16 descriptors, 50,024 at 10). This departs from the 16 descriptors that the
+requirements plan. It stays inside the range of 8 to 24 that they allow, and
+was chosen because 16 descriptors put the first synthesis about 7% above the
+planned cell count.
 
 Clocks and resets
 =================
@@ -318,9 +321,11 @@ beats to corrupt. Its fields are listed with DESC_STAGE0 and DESC_STAGE1 in
 descriptor is enabled, its rank, bank group and bank equal those of the
 command, and row_any is set or its row equals the command's row. Matching is
 done in the CMD stage and the result travels with the burst's context, so a
-burst keeps the match it was given. A descriptor committed with once set is a
-one-shot descriptor, which disables itself after the first read that it
-matches (see `One-shot descriptors`_).
+burst keeps the match it was given. A descriptor committed with once and
+enable both set is a one-shot descriptor, which clears its own enable after the
+first read that it matches and that is queued (see `One-shot descriptors`_). A
+descriptor committed with once set and enable clear matches nothing, as any
+disabled descriptor.
 
 Each matched descriptor contributes the dq_mask bits of its device on every
 beat of the half whose beat_mask bit is set (bits 7 to 0 for half A, 15 to 8
@@ -329,7 +334,11 @@ descriptors that pick the same bit do not cancel. A dq_mask of 4'hF corrupts
 the whole device on that beat. Device values 10 to 15 corrupt nothing. The mask
 is zero for writes, for idle slots and whenever inject_en is clear, and
 inject_en is sampled in each half's slot M. The match itself does not depend on
-inject_en, so matched reads are logged with injection off.
+inject_en, so matched reads are logged with injection off. The mask in slot M
+and the descriptor index in the read record are built from the match bits of
+the burst's context and from word 1 of the matched descriptors alone. enable is
+read only in the CMD stage, so a one-shot descriptor that has cleared its
+enable since the match still corrupts and reports its burst.
 
 Commit
 ------
@@ -340,14 +349,24 @@ the descriptor in one cycle, so no burst ever sees a mix of old and new fields.
 In the commit cycle the descriptor's match bit is cleared in every queued read
 context, in the context being queued, and in the context being moved into the
 slot. A commit is held back by one cycle while a read's half A is in slot M, so
-that both halves of a started burst use one version. With k the commit cycle:
+that both halves of a started burst use one version. The clock gate of the
+descriptor, the enable flop and the once flop all load on the held-back commit,
+so a commit that waits changes nothing in the descriptor until it is made. The
+staging words keep their contents until they are written again or core reset
+clears them, so a commit after a write of DESC_STAGE1 alone reuses word 0,
+once included.
 
-* A read whose half A was in slot M before cycle k finishes with the old
+K is the commit edge, the core_clk edge at which the descriptor takes the
+staging words, and the commit cycle is cycle K − 1, which ends at that edge.
+This is the notation of *ROTANEV-CSE interface*.
+
+* A read whose half A was in slot M before cycle K − 1 finishes with the old
   contents.
-* A read whose command was registered at or before edge k but had not started
-  is not corrupted by that descriptor at all (neither old nor new contents).
-* A read whose command is registered at edge k + 1 or later is matched against
-  the new contents.
+* A read whose command was registered at or before edge K − 1 but had not
+  started is not corrupted by that descriptor at all (neither old nor new
+  contents).
+* A read whose command is registered at edge K or later is matched against the
+  new contents.
 
 One-shot descriptors
 --------------------
@@ -360,7 +379,10 @@ the monitor queues, and its enable is cleared at the end of that stage. With
 the command registered at edge E, the enable reads 0 from edge E + 1 on, so a
 command registered at edge E + 1 or later is not matched by it. A read that is
 dropped for overlap or for a full queue is not queued and leaves the
-descriptor armed, so the one-shot always goes to a burst that has a slot.
+descriptor armed, so the one-shot always goes to a burst that has a slot, and
+the next read that it matches and that is kept fires it, even one registered
+at edge E + 1. The full queue is part of the condition although it never
+occurs (see `Queue depth`_).
 
 The burst that fired the descriptor is treated like any other matched read.
 It carries the match bit in its context, its halves are corrupted if
@@ -371,22 +393,27 @@ match vector in the same way, one-shot or plain. Each one-shot descriptor that
 matches clears its own enable, and plain descriptors stay enabled.
 
 A commit and a self-clear of the same index can fall in one cycle, when the
-commit cycle k is the CMD stage of a read that the old contents match
-(command registered at edge k). The commit takes priority. The descriptor
+commit cycle K − 1 is the CMD stage of a read that the old contents match
+(command registered at edge K − 1). The commit takes priority. The descriptor
 takes the new contents with enable as written, and the read loses its match
-bit through the commit like every read registered at or before edge k, so the
-old one-shot is used up without corrupting or reporting anything. A read
-registered at edge k - 1 or earlier clears the enable before the commit, and
-the commit then loads the new contents as written. A read registered at edge
-k + 1 or later is matched against the new contents and, if they are a
-one-shot, fires them.
+bit through the commit like every read registered at or before edge K − 1, so
+the old one-shot is used up without corrupting or reporting anything. A read
+registered at edge K − 2 or earlier clears the enable before the commit, and
+the commit then loads the new contents as written. This holds as well when
+the commit is held back, because the enable loads on the held-back commit. A
+read registered at edge K or later is matched against the new contents and, if
+they are a one-shot, fires them.
 
 Core reset clears the enable flops and, through the staging words and the
 open clock gates, every other field, so no descriptor is armed after reset and
-queued reads are discarded. A one-shot committed before the reset and not yet
-fired does not fire after it. It must be committed again. The first command
-taken after reset is matched against cleared descriptors and matches nothing.
-cfg_rst_n and a lane restart do not touch the descriptors.
+queued reads are discarded. The fields take two core_clk edges in reset, the
+first to clear the staging words and the second to copy them into every
+descriptor, and the reset synchroniser gives at least two. A one-shot committed
+before the reset and not yet fired does not fire after it. It must be committed
+again, and no descriptor matches until one is committed after the reset. A
+DESC_COMMIT that is open across the reset is carried out again after it, onto
+the cleared staging words, so its descriptor stays cleared. cfg_rst_n and a
+lane restart do not touch the descriptors.
 
 One-shot descriptors are an ECO on the frozen RTL of release 1.1, in which bit
 26 of DESC_STAGE0 is reserved and reads as zero. The ECO moves each
