@@ -164,3 +164,155 @@ read-lane window at 150 ps of insertion, the command, record and register
 budgets, and the SRAM paths with the derate for typical-only views. The
 specification restates the read-lane window with the split between setup and
 hold that follows from the position of the capture flops.
+
+One-shot fault descriptors
+==========================
+
+The one-shot descriptor change (DESC_STAGE0 bit 26) is an ECO on the frozen
+design and was reviewed the same way before its RTL was written. This review
+read only the requirements, the specification and interface change and the
+ECO plan, and worked cases through them at the ports, with RD_LATENCY and
+register transfers timed against the commands. Rows 4, 5 and 7 concern the
+physical ECO and are handled there. Every other row is covered by a part of the
+bench run once (selected alone with +once=PART), named in the last column,
+and was seen failing on the frozen RTL where it concerns one-shot behaviour.
+The case descriptor below is rank 1, bank group 2, bank 3, row 0x123, with
+word 0 0x84AC_0123 (0x04AC_0123 once fired) and a single DQ on beat 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The interface said that a read at E + 1 to the row of a one-shot is never matched
+       when a read at E matched it, which is false when the read at E is dropped for
+       overlap. The descriptor then stays armed and the read at E + 1 fires it.
+     - minor
+     - Interface row rewritten for a kept and a dropped read at E. It notes that both
+       reads are kept only if RD_LATENCY is raised between them. The design was right.
+     - once, part latency: a read to another region, a dropped and a kept read to the
+       row (EVENTS 1, only the kept one corrupted and reported), and RD_LATENCY raised
+       by one between reads at consecutive edges (EVENTS 0, the second read clean and
+       unreported)
+   * - 2
+     - enable now clears at the CMD stage, RL − 1 cycles before slot M. A mask or record
+       index gated by enable would never corrupt or report the fired burst.
+     - serious if it occurs
+     - Specification states that the mask and the record index use only the context's
+       match bits and word 1, and that enable is read only at the CMD stage. The design
+       already did so.
+     - once, part flight: DESC_0 word 0 reads 0x04AC_0123 13 cycles before the fired
+       read's slot M, and the burst is corrupted and reported
+   * - 3
+     - A held-back commit could load enable from the raw DESC_COMMIT strobe and the other
+       fields a cycle later. A read of the old row in between fires the old one-shot, and
+       nothing then loads the new enable.
+     - serious if it occurs
+     - Specification states that the clock gate, enable and once load on the held-back
+       commit. The design already did so. Reads matched between the raw and the held-back
+       strobe are stripped by the commit, so only the loss of the new enable shows.
+     - once, part held: four trials, two with the commit held back, a read of the old row
+       one or three edges before the load, DESC_4 word 0 armed as written after each.
+       Fails on a copy that loads enable on the request strobe
+   * - 4
+     - New flops must join the scan chains, and the enable flops that move to the free
+       clock change shift-mode hold.
+     - serious
+     - Handled in the physical ECO, which stitches the new flops and repairs shift hold on
+       the release database.
+     - sign-off of the ECO database in both modes and the scan shift simulation, with the
+       physical ECO
+   * - 5
+     - A new one-cycle path runs from the command register through the match and the queue
+       push to the fire term and the enable flops.
+     - serious if it occurs
+     - Handled in the physical ECO timing. The fire term is registered only if the path
+       fails.
+     - setup of the ECO database at the slow corner, with the physical ECO
+   * - 6
+     - DESC_STAGE0 must read once back, the staged once persists into later commits, and
+       software had no way to find the feature but to probe bit 26.
+     - minor
+     - The design reads bit 26 back. The interface states it, states that both staging
+       words hold until written or reset, and gives the probe. The ID register is
+       unchanged.
+     - once, part staging: DESC_STAGE0 reads 0x84AC_0123 and 0x80AC_0123 as written, a
+       commit after a write of DESC_STAGE1 alone gives 0x84AC_0123, and one read fires both
+       (devices 2 and 3 corrupted, record index 0)
+   * - 7
+     - The specification names the wrong release for the ECO.
+     - minor
+     - Corrected with the physical ECO.
+     - none, a document fix
+   * - 8
+     - The commit rules at the same index are stated in the commit edge K, which cannot be
+       seen at the ports.
+     - minor
+     - Interface row added for a read taken while DESC_COMMIT is open. Either it is
+       stripped and the new contents armed, or it is matched against the new contents,
+       free but monotonic in the read's edge and always the latter after cfg_ack.
+     - once, part window: first read 0 to 20 edges after the request and once after
+       cfg_ack, second read after both. Exactly one of them fires the new one-shot, and the
+       last stripped read is the one at K − 1
+   * - 9
+     - A commit of the same index before the fired read's half A starts strips that read,
+       which the interface did not say, and the record needs rec_read_en and room in the
+       log.
+     - minor
+     - Interface sentence and row completed.
+     - once, part flight: a commit acknowledged 13 cycles before slot M leaves the fired
+       burst clean and unreported, DESC_0 reads 0x84AC_0123, and a later read fires it
+   * - 10
+     - The specification and the interface defined a one-shot differently (once alone, and
+       once with enable). A fired one-shot and one committed with enable clear read the
+       same. Two rows were incomplete (a read after cfg_ack, a commit cut by cfg_rst_n).
+     - minor
+     - One definition, once and enable set. The readback limit and both rows stated.
+     - once, part staging: both read 0x04AC_0123 and match nothing. Part cfg_reset: a
+       commit cut by cfg_rst_n at three times, and a read corrupted exactly when DESC_0
+       reads 0x84AC_0123
+   * - 11
+     - The core reset row stated a first command that cannot be seen at the ports, omitted
+       that a DESC_COMMIT open across the reset is replayed onto cleared staging words, and
+       relied on two reset edges without saying so.
+     - minor
+     - Interface and specification state all three. The row now says that no descriptor
+       matches until one is committed after the reset.
+     - once, part short_reset: core reset held two cycles with one-shots fired and armed,
+       reads queued and a commit open across it, then every word zero. A DESC_STAGE0
+       write in the first cfg_clk cycle after a second reset, committed and fired
+   * - 12
+     - The row for a read dropped for a full queue describes a case that the queue depth
+       derivation rules out (at most 31 of 32 entries).
+     - minor
+     - Interface says so. The condition stays in the fire term.
+     - once, part queue: RD_LATENCY 63 and a read every second edge keep the read queue at
+       its deepest, EVENTS stays 0, and a read there fires the one-shot. The full queue
+       itself is not reached, which is the point of the row
+   * - 13
+     - The specification counted the commit cycle k and the interface the commit edge K,
+       so k = K − 1.
+     - minor
+     - The specification now uses K.
+     - none, a document fix
+   * - 14
+     - FAULT_DESCRIPTORS is 10, while the requirements plan 16 and allow 8 to 24.
+     - minor
+     - The specification states the departure and its reason (cell count). Not part of
+       the ECO.
+     - none, a document fix
+
+The review also worked the following through and found them to hold: the commit
+winning at E = K − 1, and E ≤ K − 2 and E ≥ K following the existing commit
+rules, the enable clear from E + 1, a kept read being final at the CMD stage,
+the fire term (once, match and queue push), a plain and a one-shot descriptor on
+one read, two one-shots on one read, a one-shot without enable, re-committing an
+armed one-shot, staging writes alone, commits never on adjacent cycles, a
+hold-back of one cycle at most, lane restart and cfg_rst_n leaving descriptors
+alone, reset values, the enable flop staying in the core_clk scan domain, and
+throughput and latency.
