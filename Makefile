@@ -25,10 +25,10 @@ function:
 -include views.mk
 -include eco.mk
 
-# The function checks and the flow through placement use separate tools, so
-# they run side by side.
+# The function checks of the release and of the one-shot ECO and the flow
+# through placement use separate tools and folders, so they run side by side.
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j2 function flow-ci
+	$(MAKE) --no-print-directory --output-sync=target -j3 function eco-function flow-ci
 
 # The whole level to GDS, then the sign-off command and the project's own
 # checks on the final database. Every step runs, and any failure fails the target.

@@ -39,6 +39,21 @@ same figures, apart from the mutant count (see Open items).
 The figures below come from final-9 and signoff-9, and every run is listed
 with its commit in `runs/runs.rst`.
 
+One change has been asked for since release 1.2, as an ECO on its
+database: one-shot fault descriptors (DESC_STAGE0 bit 26, `once`). The
+frozen RTL, model, bench and flow stay as released, so that `make signoff`
+still rebuilds final-9. The change is a patch (`eco/once.patch`) that make
+applies to a copy, and a script (`eco/once.tcl`, planned by `eco/cones.py`)
+on the routed release database, with its own sign-off configuration
+`signoff/cse_eco.toml`. The patched copy passes the bench, 30 of 30 and
+20 of 20 mutants and 98.0% of lines and 95.8% of branches. On the release
+database the script's logic stage adds 235 cells and 11 flops with no
+release cell moved or resized, and passes equivalence, frozen, gate-level
+simulation and scan shift (run eco-8, `runs/eco_once.rst`). Its detailed
+route stopped on an untouched net's pin (DRT-1231), so the ECO has no routed
+database and no full sign-off yet, `make signoff` does not apply it, and
+release 1.3 has not been made.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 50,000 (limit 100,000) | 50,036 synthesized; 54,130 placed at the end (taps, tree, repair) | signoff-9 |
@@ -101,6 +116,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 
 - `signoff run signoff/cse.toml --only lock,design,bench,mutants,coverage`, the
   bench on the RTL, the mutant check and coverage;
+- `make eco-function`, the same three checks with `signoff/cse_eco.toml` on
+  the copy that `eco/once.patch` makes of the frozen RTL, model and bench;
 - `make flow-ci`, which synthesises, floorplans and places the block from a
   clean build (failing on an unconstrained endpoint, a constraint that matches
   nothing, an illegal macro or an unconnected supply), checks the placed design
@@ -131,7 +148,15 @@ kind.
 run at eight threads and detailed routing peaks near 26 GB. `build/` holds
 every result and is rebuilt from the committed files.
 
-The ECO stage (`make eco`) repairs the routed database and routes it again in
+The one-shot ECO has its own targets in `eco.mk`: `eco-patch` writes the
+patched copy to `build/eco/src` (and `eco-patch-bad` shows a stale hunk
+refused), `eco-synth` synthesises it for comparison, `eco-flow` applies
+the ECO to `build/flow/6_final.odb` in `build/eco/flow`, `eco-check` proves
+the planned next states (`eco-check-bad` shows it refusing the release
+netlist), and `eco-signoff` and `eco-checks` run the sign-off command and
+the own checks on the ECO's database.
+
+The repair stage (`make eco`) repairs the routed database and routes it again in
 full from its guides (about as long as the main detailed route). It routed
 the first full pass's database to no violation (run eco-3). `make signoff`
 does not apply it, since the closing run left nothing that it repairs.
@@ -146,15 +171,16 @@ does not apply it, since the closing run left nothing that it repairs.
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow library, and the block's setup, floorplan, power grid, transmit lane and clock files in flow/cse/ |
 | scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, lane table, hold report, view check, layout pictures |
-| signoff/ | sign-off configuration and the specification's locked limits |
+| signoff/ | sign-off configurations of the release and of the ECO, and the specification's locked limits |
 | doc/ | specification, interface, design review, integration notes and release notes |
 | runs/ | run table, run records, layout picture and report excerpts |
+| eco/ | the one-shot descriptor ECO: patch to the frozen RTL, model and bench, its design file, planner and script |
 | tests/cases/ | broken inputs that show each project check failing |
 
 ## Open items
 
 The first item below stands in `signoff/pending` with its figures. The
-second fails no check and has no pending row.
+other two fail no check of the release and have no pending row.
 
 - The transmit window (signoff-9: setup -8.0 ps at SS, -3.8 ps at TT, -2.5 ps
   at FF; hold -14.5 ps at SS). Four attempts are recorded. The 5% derate on
@@ -169,6 +195,10 @@ second fails no check and has no pending row.
   survivor, as in signoff-9 (29 of 30 against the bar of 26). The verdict on
   this mutant therefore depends on the load, and nothing in the bench or the
   configuration can change that (`runs/bench.rst`).
+
+- The one-shot ECO's detailed route stopped with DRT-1231 on a scan-enable
+  pin of an untouched net (run eco-8), so the ECO's routed database, its
+  sign-off and release 1.3 are still to come.
 
 Noticed and not yet acted on:
 
