@@ -22,8 +22,8 @@ macros, the clock root buffers, and the lane pins on the west edge.
 
 ## Status
 
-The design is not signed off, and one item is open: the transmit window,
-which has missed in four attempts (see Open items). One `make signoff` from a
+The design is not signed off. Its only failing item is the transmit
+window, which has missed in four attempts (see Open items). One `make signoff` from a
 clean checkout of commit e245f65 (runs synth-9 to final-9, sign-off run
 signoff-9, 2 h 20 min, peak 25.5 GB) ends SIGNOFF OPEN: every check passes
 except the transmit window's slack items, each under its row in
@@ -46,7 +46,8 @@ still rebuilds final-9. The change is a patch (`eco/once.patch`) that make
 applies to a copy, and a script (`eco/once.tcl`, planned by `eco/cones.py`)
 on the routed release database, with its own sign-off configuration
 `signoff/cse_eco.toml`. The patched copy passes the bench, 30 of 30 and
-20 of 20 mutants and 98.0% of lines and 95.8% of branches. On the release
+20 of 20 mutants and 98.0% of lines and 95.8% of branches (`make
+eco-function` at commit fc4a80b, CI runs it on every landing). On the release
 database the script's logic stage adds 235 cells and 11 flops with no
 release cell moved or resized, and passes equivalence, frozen, gate-level
 simulation and scan shift (run eco-8, `runs/eco_once.rst`). Its detailed
