@@ -51,7 +51,11 @@ ECO_SYNTH   := build/eco/synth
 ECO_FLOW    := build/eco/flow
 ECO_START   := $(FLOW_DIR)/6_final.odb
 ECO_THREADS := 4
-ECO_RUN      = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_FLOW)/once_plan.tcl openroad -threads $(ECO_THREADS) -no_splash -exit
+# The detailed route visits the whole die in each iteration, as the flow's
+# route does, and runs at the flow's route thread count.
+ECO_ROUTE_THREADS := 8
+ECO_ENV      = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_FLOW)/once_plan.tcl
+ECO_RUN      = $(ECO_ENV) openroad -threads $(ECO_THREADS) -no_splash -exit
 # The enable flops keep their cells and take the names of the new registers.
 ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].enabled
 # Detailed routing waits for this much free memory, in GB. Even with only the
@@ -96,9 +100,22 @@ $(ECO_FLOW)/7_1_eco_grt.odb: $(ECO_FLOW)/once_plan.tcl eco/once.tcl $(ROUTE_COMM
 
 # Another run on this machine routes in detail at near 25 GB, so the route
 # waits until enough memory is free.
+# A pin that the router finds without an access point (DRT-1231) is written
+# to reroute_pins.txt, and the next attempt routes its net again from its
+# guides, as far as ECO_ATTEMPTS attempts.
+ECO_ATTEMPTS := 4
 $(ECO_FLOW)/7_2_eco_route.odb: $(ECO_FLOW)/7_1_eco_grt.odb
 	until [ "$$(free -g | awk '/^Mem:/ {print $$7}')" -ge $(ECO_MEMORY_GB) ]; do sleep 60; done
-	ECO_STEP=route $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/7_2_eco_route.log 2>&1 || { tail -30 $(ECO_FLOW)/7_2_eco_route.log; rm -f $@; exit 1; }
+	rm -f $(ECO_FLOW)/reroute_pins.txt $(ECO_FLOW)/7_2_eco_route_*.log
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  ECO_STEP=route $(ECO_ENV) openroad -threads $(ECO_ROUTE_THREADS) -no_splash -exit eco/once.tcl > $(ECO_FLOW)/7_2_eco_route.log 2>&1 && exit 0; \
+	  cp $(ECO_FLOW)/7_2_eco_route.log $(ECO_FLOW)/7_2_eco_route_$$attempt.log; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_FLOW)/7_2_eco_route.log | head -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_FLOW)/reroute_pins.txt 2>/dev/null; then break; fi; \
+	  echo "eco: attempt $$attempt of the detailed route stopped at pin $$pin (DRT-1231)"; \
+	  echo "$$pin" >> $(ECO_FLOW)/reroute_pins.txt; \
+	done; \
+	tail -30 $(ECO_FLOW)/7_2_eco_route.log; rm -f $@; exit 1
 
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_eco_route.odb
 	ECO_STEP=final $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/6_final.log 2>&1 || { tail -30 $(ECO_FLOW)/6_final.log; rm -f $@; exit 1; }

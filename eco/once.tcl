@@ -468,9 +468,43 @@ if {$step eq "logic"} {
     }
     global_connect
 
-    # The touched nets lose their wires, and only they are routed again.
+    # access points
+    # The router computes every pin's access points again before it routes.
+    # In its later iterations it takes the pins of a net that keeps its wire
+    # from the wire's ends, and it stops (DRT-1231) where all the new access
+    # points of such a pin lie outside the routing window that holds the old
+    # end. So the access points are computed here, as the flow's route stage
+    # does before its global route, and a net that would keep its wire but has
+    # a pin whose preferred access points changed is routed again as well.
+    proc access_of {iterm} {
+        set points {}
+        foreach point [$iterm getPrefAccessPoints] {
+            lappend points [list [[$point getLayer] getName] {*}[$point getPoint]]
+        }
+        return [lsort $points]
+    }
+    set access [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dict set access $iterm [access_of $iterm]
+        }
+    }
+    pin_access
+    set access_moved [dict create]
+    dict for {iterm points} $access {
+        if {[access_of $iterm] ne $points} {
+            dict set access_moved [[$iterm getNet] getName] 1
+        }
+    }
+    puts "eco: [dict size $access] pins of nets that keep their wires, [dict size $access_moved] nets with a pin whose access points changed"
+
+    # The touched nets lose their wires, and only they are routed again, with
+    # the nets whose pins' access points changed.
     set rerouted 0
-    foreach name [lsort [dict keys $touched]] {
+    foreach name [lsort [concat [dict keys $touched] [dict keys $access_moved]]] {
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -481,23 +515,47 @@ if {$step eq "logic"} {
     global_route -end_incremental -congestion_report_file $report.congestion.rpt
     puts "eco: [dict size $touched] nets touched, $rerouted routed nets lose their wires"
 
-    # The untouched nets give up their guides, so that the detailed route
-    # takes only the touched nets. With every guide kept it routed the whole
-    # block again.
+    # Every net keeps its guides. The router takes the nets that keep their
+    # wires as fixed in its first three iterations, and a net that a later
+    # iteration rips up near a violation needs its guides to route again.
+    set unrouted 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net clearGuides
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
         }
     }
+    puts "eco: $unrouted nets without wires go to the detailed route"
     set summary [open $report.summary.rpt w]
     puts $summary "cells added [llength $new_cells]"
     puts $summary "registers added [dict size $new_register]"
     puts $summary "nets touched [dict size $touched]"
     puts $summary "nets rerouted $rerouted"
+    puts $summary "nets rerouted for changed access points [dict size $access_moved]"
     close $summary
     write_db $out/7_1_eco_grt.odb
 } elseif {$step eq "route"} {
     read_db $out/7_1_eco_grt.odb
+    # A pin that an earlier attempt of this stage found without an access
+    # point (DRT-1231) loses its net's wire too, as the router can then route
+    # that net from its guides.
+    set block [ord::get_db_block]
+    set more $out/reroute_pins.txt
+    if {[file exists $more]} {
+        set file [open $more]
+        foreach name [split [string trim [read $file]] "\n"] {
+            set cut [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                stop "eco: no instance for pin $name"
+            }
+            set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "eco: [$net getName] of pin $name loses its wire"
+            }
+        }
+        close $file
+    }
     file delete -force $report.drc.rpt
     detailed_route -output_drc $report.drc.rpt -verbose 1
     if {![file exists $report.drc.rpt]} {
