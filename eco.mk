@@ -63,7 +63,7 @@ ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].e
 # held 18.6 GB at a fifth of its first iteration.
 ECO_MEMORY_GB := 30
 
-.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks
+.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
@@ -123,6 +123,13 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_eco_route.odb
 # GDS by the flow's own rule, run on the ECO folder with its database taken as made
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+# Hand-off views of the ECO's database, by the release's rules and check, in
+# a folder of their own
+ECO_VIEWS := build/eco/views
+eco-views: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
+	  -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds views
 
 # The ECO netlist must match the patched copy at every register, port and
 # macro pin over the same random patterns. Equivalence in sign-off proves it.
