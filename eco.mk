@@ -63,7 +63,7 @@ ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].e
 # held 18.6 GB at a fifth of its first iteration.
 ECO_MEMORY_GB := 30
 
-.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views
+.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views eco-paths
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
@@ -130,6 +130,20 @@ ECO_VIEWS := build/eco/views
 eco-views: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
 	  -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds views
+
+# Worst setup and hold paths through the ECO's cells, at SS and FF in each
+# mode, one session each
+eco-paths: $(ECO_FLOW)/6_final.odb
+	mkdir -p $(ECO_FLOW)/reports
+	pids=""; \
+	for corner in SS FF; do for mode in func shift; do \
+	  DATABASE=$(ECO_FLOW)/6_final.odb SPEF=$(ECO_FLOW)/6_final.spef CORNER=$$corner MODE=$$mode \
+	    OUT=$(ECO_FLOW)/reports/eco_paths_$${corner}_$$mode.rpt openroad -threads 1 -no_splash -exit eco/paths.tcl \
+	    > $(ECO_FLOW)/eco_paths_$${corner}_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(ECO_FLOW)/eco_paths_*.log | grep "^eco paths\|^ERROR"; exit $$status
 
 # The ECO netlist must match the patched copy at every register, port and
 # macro pin over the same random patterns. Equivalence in sign-off proves it.

@@ -58,6 +58,12 @@ if {$step eq "logic"} {
     # Fill goes, so that the new cells find free sites. Every cell that stays
     # is recorded with its place and size.
     remove_fillers
+    set unwired_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set unwired_before [$net getName] 1
+        }
+    }
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -468,14 +474,29 @@ if {$step eq "logic"} {
     }
     global_connect
 
+    # The touched nets lose their wires and are routed again.
+    set rerouted 0
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report.congestion.rpt
+    puts "eco: [dict size $touched] nets touched, $rerouted routed nets lose their wires"
+
     # access points
     # The router computes every pin's access points again before it routes.
     # In its later iterations it takes the pins of a net that keeps its wire
     # from the wire's ends, and it stops (DRT-1231) where all the new access
     # points of such a pin lie outside the routing window that holds the old
     # end. So the access points are computed here, as the flow's route stage
-    # does before its global route, and a net that would keep its wire but has
-    # a pin whose preferred access points changed is routed again as well.
+    # does, and a net that would keep its wire but has a pin whose preferred
+    # access points changed is routed again as well, from its guides. This
+    # comes after the incremental global route, which takes new access points
+    # as a change to every net and would route them all again.
     proc access_of {iterm} {
         set points {}
         foreach point [$iterm getPrefAccessPoints] {
@@ -500,31 +521,33 @@ if {$step eq "logic"} {
         }
     }
     puts "eco: [dict size $access] pins of nets that keep their wires, [dict size $access_moved] nets with a pin whose access points changed"
-
-    # The touched nets lose their wires, and only they are routed again, with
-    # the nets whose pins' access points changed.
-    set rerouted 0
-    foreach name [lsort [concat [dict keys $touched] [dict keys $access_moved]]] {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
+    foreach name [lsort [dict keys $access_moved]] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+        incr rerouted
+        puts "eco: $name loses its wire, a pin's access points changed"
     }
-    global_route -end_incremental -congestion_report_file $report.congestion.rpt
-    puts "eco: [dict size $touched] nets touched, $rerouted routed nets lose their wires"
 
     # Every net keeps its guides. The router takes the nets that keep their
     # wires as fixed in its first three iterations, and a net that a later
     # iteration rips up near a violation needs its guides to route again.
+    # Only the nets that the ECO touched or whose access points changed may go
+    # to the router without wires.
     set unrouted 0
+    set strays {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
+        set name [$net getName]
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        incr unrouted
+        if {![dict exists $touched $name] && ![dict exists $access_moved $name] && ![dict exists $unwired_before $name]} {
+            lappend strays $name
         }
     }
     puts "eco: $unrouted nets without wires go to the detailed route"
+    if {[llength $strays]} {
+        stop "eco: [llength $strays] nets that the ECO did not touch lost their wires, first [lindex $strays 0]"
+    }
     set summary [open $report.summary.rpt w]
     puts $summary "cells added [llength $new_cells]"
     puts $summary "registers added [dict size $new_register]"
