@@ -63,7 +63,7 @@ ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].e
 # held 18.6 GB at a fifth of its first iteration.
 ECO_MEMORY_GB := 30
 
-.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views eco-paths
+.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views eco-paths eco-paths-bad
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
@@ -144,6 +144,12 @@ eco-paths: $(ECO_FLOW)/6_final.odb
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(ECO_FLOW)/eco_paths_*.log | grep "^eco paths\|^ERROR"; exit $$status
+
+# The report must refuse the release database, which has no cell of the ECO.
+eco-paths-bad: $(FLOW_DIR)/6_final.odb
+	DATABASE=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef CORNER=SS MODE=func OUT=$(ECO_FLOW)/eco_paths_bad.rpt \
+	  openroad -threads 1 -no_splash -exit eco/paths.tcl > $(ECO_FLOW)/eco_paths_bad.log 2>&1; test $$? -eq 1
+	grep -m 1 "eco paths: no cell of the ECO" $(ECO_FLOW)/eco_paths_bad.log
 
 # The ECO netlist must match the patched copy at every register, port and
 # macro pin over the same random patterns. Equivalence in sign-off proves it.

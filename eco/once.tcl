@@ -59,7 +59,9 @@ if {$step eq "logic"} {
     # is recorded with its place and size.
     remove_fillers
     set unwired_before [dict create]
+    set release_nets [dict create]
     foreach net [$block getNets] {
+        dict set release_nets [$net getName] 1
         if {![$net isSpecial] && [$net getWire] eq "NULL"} {
             dict set unwired_before [$net getName] 1
         }
@@ -245,6 +247,46 @@ if {$step eq "logic"} {
     if {[dict size $placed] != [llength $new_cells]} {
         stop "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells have no placed neighbour"
     }
+    # Release nets that take two or more new loads get a new buffer, which
+    # starts at the net's driver and takes those loads, so that the release
+    # paths through the net see one pin and a short wire more. In run eco-10
+    # eleven new loads on the core clear net (_47363_/Y) slowed the reset paths
+    # into the predictor by 124 ps at SS.
+    set buffers 0
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $release_nets $name] || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2 || $driver eq "" || [lsearch -exact $new_cells $driver] >= 0} {
+            continue
+        }
+        incr buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_once_buffer_$buffers]
+        set out [odb::dbNet_create $block eco_once_buffer_${buffers}_y]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        touch $out
+        lassign [location $driver] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        puts "eco: [$buffer getName] takes [llength $loads] new loads of $name"
+    }
+    puts "eco: $buffers release nets with two or more new loads buffered"
     set start [dict create]
     foreach inst $new_cells {
         dict set start [$inst getName] [location $inst]
