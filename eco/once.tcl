@@ -247,11 +247,12 @@ if {$step eq "logic"} {
     if {[dict size $placed] != [llength $new_cells]} {
         stop "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells have no placed neighbour"
     }
-    # Release nets that take two or more new loads get a new buffer, which
+    # Release nets that take three or more new loads get a new buffer, which
     # starts at the net's driver and takes those loads, so that the release
     # paths through the net see one pin and a short wire more. In run eco-10
     # eleven new loads on the core clear net (_47363_/Y) slowed the reset paths
-    # into the predictor by 124 ps at SS.
+    # into the predictor by 124 ps at SS. With two loads as the bar, 78 nets
+    # took buffers, over the ECO's goal of 300 cells added; with three, 23.
     set buffers 0
     foreach name [lsort [dict keys $touched]] {
         set net [$block findNet $name]
@@ -267,7 +268,7 @@ if {$step eq "logic"} {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] < 2 || $driver eq "" || [lsearch -exact $new_cells $driver] >= 0} {
+        if {[llength $loads] < 3 || $driver eq "" || [lsearch -exact $new_cells $driver] >= 0} {
             continue
         }
         incr buffers
@@ -286,7 +287,7 @@ if {$step eq "logic"} {
         lappend new_cells $buffer
         puts "eco: [$buffer getName] takes [llength $loads] new loads of $name"
     }
-    puts "eco: $buffers release nets with two or more new loads buffered"
+    puts "eco: $buffers release nets with three or more new loads buffered"
     set start [dict create]
     foreach inst $new_cells {
         dict set start [$inst getName] [location $inst]
