@@ -273,14 +273,14 @@ if {$step eq "logic"} {
         }
         incr buffers
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_once_buffer_$buffers]
-        set out [odb::dbNet_create $block eco_once_buffer_${buffers}_y]
+        set buffer_net [odb::dbNet_create $block eco_once_buffer_${buffers}_y]
         foreach iterm $loads {
             $iterm disconnect
-            $iterm connect $out
+            $iterm connect $buffer_net
         }
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        touch $out
+        [$buffer findITerm Y] connect $buffer_net
+        touch $buffer_net
         lassign [location $driver] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

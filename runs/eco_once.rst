@@ -161,3 +161,95 @@ SPEF. The whole ECO sign-off (``make eco-signoff``), timing on extracted
 parasitics, the hold report and the clock report were not run, and the
 transmit window's rows for this configuration were not added to the pending
 list.
+
+
+Runs eco-9 and eco-10
+=====================
+
+``make signoff`` ran from a clean checkout of commit 2408d39 (final-10 and
+signoff-10), with the ECO applied in the same command (eco-9). The release
+database rebuilt unchanged: the DEF, netlist and SPEF (without its date line)
+of final-10 have the checksums of final-9 (13a3e97d4cf6, be53c1d0aff5 and
+73f3d0d06c27, first 12 digits of MD5), as do the databases from synthesis to
+the tree stage. The GDS file's bytes differ from final-9's, whose file was
+not kept on this machine, so its layout was not compared. signoff-10 ended
+SIGNOFF OPEN on the transmit window alone, with every timing, power and
+layout figure of signoff-9 and mutants 30 of 30.
+
+The route stage of 2408d39 kept the guides of every net and computed pin
+access before the incremental global route, as the flow's route stage does,
+to find nets that keep their wires but whose pins' access points changed.
+The global route took the new access points as a change to every net and
+routed them all again, and 55,079 nets went to the detailed route without
+wires:
+
+.. code-block:: text
+
+   eco: 205177 pins of nets that keep their wires, 3 nets with a pin whose access points changed
+   eco: 526 nets touched, 294 routed nets lose their wires
+   eco: 55079 nets without wires go to the detailed route
+
+eco-9 was stopped at the start of its detailed route. Since 9a0d30b the
+access points are computed after the incremental global route, and the
+stage stops if a net that it did not touch has lost its wire.
+
+eco-10 (9a0d30b, ``make eco-flow`` on final-10) gave three nets whose
+preferred access points changed (``_26324_``, ``net10691``, ``net10692``),
+and 528 nets went to the router without wires, each with guides. The
+router takes the nets that keep their wires as fixed in its first three
+iterations and repairs near violations from the fourth. It ended with no
+violation and met no DRT-1231:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2878.
+   [INFO DRT-0199]   Number of violations = 1053.
+   [INFO DRT-0199]   Number of violations = 967.
+   [INFO DRT-0199]   Number of violations = 58.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:49:59, elapsed time = 00:41:12, memory = 23616.62 (MB), peak = 25933.62 (MB)
+
+The sign-off command on eco-10 (``make eco-signoff``) ended SIGNOFF FAIL,
+26 checks passing. equiv, frozen, gatesim (24 of 24), bench (18 of 18),
+mutants (13 of 13 items), coverage, routing, DRC, LVS, power, IR and
+clocks passed. Three checks failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.1224 ns (at least 0), u_core_reset_sync.second$_DFF_PN0_/QN to u_predictor.g_slice[1].u_slice.p2_data[55]$_SDFF_PN0_/D; 372 of 25369 endpoints miss, by 18.49 ns in all
+   fail nets_rerouted: 1100 (at most 600)
+   error run: runs/signoff.csv has no row for cse_eco: run once with --record, and commit it
+
+The transmit window's items failed as in the release and stood under their
+rows. The core setup miss comes from the plan's reuse of the core clear
+net: the output of ``_47363_`` (NOR2x1), which drives the reset buffers of
+the predictor, took eleven new loads in the fault injector, and the path
+from the reset synchroniser to the predictor's registers grew by 124 ps at
+SS. The paths through the new cells themselves passed (``make eco-paths``):
+
+.. table:: Worst paths through the ECO's cells in eco-10, functional mode
+
+   ======  =====  ===================================================================  =========
+   Corner  Check  Path                                                                 Slack
+   ======  =====  ===================================================================  =========
+   SS      setup  bus_addr[8] to reg_rdata[26]                                         +60.0 ps
+   SS      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled (scan in)  +38.9 ps
+   FF      setup  bus_addr[0] to reg_rdata[26]                                         +448.8 ps
+   FF      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled (scan in)  +12.0 ps
+   ======  =====  ===================================================================  =========
+
+The sign-off's count of rerouted nets (1,100) is the 294 nets whose wires
+the stage destroyed, the three of changed access, and about 800 release
+nets that the router's repair iterations moved near the new wires, which
+the ECO's goal of 600 did not allow for. Functional hold at FF read +5.9 ps
+against the release's +6.5 ps, so that item is 0.6 ps worse than in release
+1.2 while still met. The own checks on eco-10 passed: ``make eco-check``
+(22 next states proved, 12,231 registers compared), scan shift on all
+sixteen chains with capture, the cell report (SLVT 3.78%), the reset
+simulation with the RTL part of the patch, and the hold report.
+
+Since c9e8563 and 517b269 a release net that takes three or more new loads
+gets a new buffer at its driver, which takes those loads: 23 nets, the
+clear net with its eleven loads among them. From two loads on, 78 nets
+took buffers, which would pass the ECO's goal of 300 cells added.

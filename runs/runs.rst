@@ -762,6 +762,46 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `One-shot descriptor ECO`_
+   * - final-10
+     - 2408d39 (make signoff, clean checkout)
+     - synthesis to fill, SPEF and GDS; DEF, netlist and SPEF of every stage equal to final-9's; the start database of eco-9 to eco-11
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,129.6
+     - `One-shot descriptor ECO`_
+   * - signoff-10
+     - 2408d39 (make signoff, clean checkout, 2 h 17 min with eco-9 stopped, peak 25.2 GB)
+     - release sign-off, OPEN (transmit window only), own checks pass, every timing, power and layout figure as in signoff-9, mutants 30 of 30
+     - -8.0 (tx, SS); core +1.6
+     - `-`
+     - -14.5 (tx, SS); shift +4.4 (FF)
+     - 0
+     - 0
+     - 9,129.6
+     - `One-shot descriptor ECO`_
+   * - eco-9
+     - 2408d39 on final-10 (in the same make signoff)
+     - one-shot ECO; pin access inside the incremental global route left 55,079 nets without wires; detailed route stopped by hand
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-10
+     - 9a0d30b on final-10
+     - one-shot ECO to GDS: 528 nets routed from guides, detailed route 41 min, 0 violations; sign-off FAIL: core setup (new loads on the clear net), nets rerouted 1,100 of at most 600, no record row
+     - -122.4 (core, SS)
+     - -18,490 (core, SS)
+     - -14.5 (tx, SS); core met
+     - 0
+     - 0
+     - 9,156.5
+     - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

@@ -136,7 +136,12 @@ the final database: the scan shift simulation with its capture comparison,
 the cell report (SLVT share and utilisation), the four-state reset
 simulation, the clock report (insertion and skew at SS and FF), the lane
 table (`runs/lane_pins.rst`), the hold report (hold cells by mode and path
-class) and the floorplan picture (`runs/floorplan.png`). `make views` writes
+class) and the floorplan picture (`runs/floorplan.png`). Beside these it
+applies the one-shot ECO to that database (`eco-flow`), runs `signoff run
+signoff/cse_eco.toml` on the ECO's database, proves the ECO's netlist
+against the patched copy (`eco-check`), and runs the scan shift simulation,
+the cell report, the reset simulation with the patch's RTL part and the hold
+report on the ECO's database (`eco-checks`). `make views` writes
 the hand-off views of the final database into `build/views/` (GDS, a timing
 and simulation netlist without physical-only cells and an LVS netlist with
 them, SPEF for SS and FF, SDC for func and shift that read without the
@@ -155,7 +160,14 @@ refused), `eco-synth` synthesises it for comparison, `eco-flow` applies
 the ECO to `build/flow/6_final.odb` in `build/eco/flow`, `eco-check` proves
 the planned next states (`eco-check-bad` shows it refusing the release
 netlist), and `eco-signoff` and `eco-checks` run the sign-off command and
-the own checks on the ECO's database.
+the own checks on the ECO's database. `eco-paths` reports the worst setup
+and hold paths through the ECO's cells at SS and FF in each mode
+(`eco-paths-bad` shows it refusing the release database), and `eco-views`
+writes and checks the hand-off views of the ECO's database in
+`build/eco/views/` by the release's rules. The ECO's detailed route runs at
+eight threads and waits for 30 GB of free memory; a pin that the router
+finds without an access point (DRT-1231) has its net routed again in a next
+attempt, at most four.
 
 The repair stage (`make eco`) repairs the routed database and routes it again in
 full from its guides (about as long as the main detailed route). It routed
