@@ -253,3 +253,27 @@ Since c9e8563 and 517b269 a release net that takes three or more new loads
 gets a new buffer at its driver, which takes those loads: 23 nets, the
 clear net with its eleven loads among them. From two loads on, 78 nets
 took buffers, which would pass the ECO's goal of 300 cells added.
+
+Run eco-11
+==========
+
+eco-11 (7fe9275, ``make eco-flow`` on final-10) buffered the 23 release nets
+that take three or more new loads; the clear net's eleven loads went to one
+buffer. The logic stage's estimates through the new cells were those of
+eco-10 (setup +70.5 ps and hold +81.1 ps at SS, hold +30.7 ps at FF), 549
+nets were touched, and 551 nets went to the router without wires (291
+destroyed, the three of changed access, and the new nets). The first
+attempt of the detailed route met DRT-1231 at 20% of its first iteration,
+on the pin that stopped eco-8:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rx_lane1.u_fifo.entries\[401\]$_DFF_P_/SE does not have access point
+
+Its net (net2429, 25 pins, a scan-enable net of read lane 1) keeps its
+wire, its pin's preferred access point did not change, and no cell of the
+ECO lies within 5 um of the flop, so the router's reason is not known; in
+eco-10, with the same release database and no buffers, the router did not
+stop there. The router went on after the message, and the first attempt
+was stopped by hand at 30% of the iteration. The second attempt destroys
+net2429's wire too and routes it from its guides.

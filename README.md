@@ -41,19 +41,25 @@ with its commit in `runs/runs.rst`.
 
 One change has been asked for since release 1.2, as an ECO on its
 database: one-shot fault descriptors (DESC_STAGE0 bit 26, `once`). The
-frozen RTL, model, bench and flow stay as released, so that `make signoff`
-still rebuilds final-9. The change is a patch (`eco/once.patch`) that make
-applies to a copy, and a script (`eco/once.tcl`, planned by `eco/cones.py`)
-on the routed release database, with its own sign-off configuration
-`signoff/cse_eco.toml`. The patched copy passes the bench, 30 of 30 and
-20 of 20 mutants and 98.0% of lines and 95.8% of branches (`make
-eco-function` at commit fc4a80b, CI runs it on every landing). On the release
-database the script's logic stage adds 235 cells and 11 flops with no
-release cell moved or resized, and passes equivalence, frozen, gate-level
-simulation and scan shift (run eco-8, `runs/eco_once.rst`). Its detailed
-route stopped on an untouched net's pin (DRT-1231), so the ECO has no routed
-database and no full sign-off yet, `make signoff` does not apply it, and
-release 1.3 has not been made.
+frozen RTL, model, bench and flow stay as released, and `make signoff`
+still rebuilds release 1.2's database: a clean run of commit 2408d39
+(final-10) wrote final-9's DEF, netlist and SPEF, and its sign-off
+(signoff-10) read signoff-9's figures. The change is a patch
+(`eco/once.patch`) that make applies to a copy, and a script (`eco/once.tcl`,
+planned by `eco/cones.py`) on the routed release database, with its own
+sign-off configuration `signoff/cse_eco.toml`. The patched copy passes the
+bench, 30 of 30 and 20 of 20 mutants and 98.0% of lines and 95.8% of
+branches (`make eco-function`, which CI runs on every landing). `make
+signoff` now applies the ECO and signs it off beside the release. The ECO
+routed to no violation on final-10 (run eco-10: 235 cells added, no
+release cell moved or resized, 528 nets routed from guides, 41 min), and
+equivalence, frozen, gate-level simulation, LVS, DRC and the own checks
+passed on it, as did its hand-off views (`make eco-views`). Its sign-off
+failed: new loads on the core clear net cost the reset paths into the
+predictor 122 ps of setup at SS, the router moved 1,100 nets against the
+ECO's goal of 600, and the record had no row for the ECO. The clear-net
+loads now go through new buffers (run eco-11, see `runs/eco_once.rst`).
+Release 1.3 has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -209,9 +215,8 @@ other two fail no check of the release and have no pending row.
   this mutant therefore depends on the load, and nothing in the bench or the
   configuration can change that (`runs/bench.rst`).
 
-- The one-shot ECO's detailed route stopped with DRT-1231 on a scan-enable
-  pin of an untouched net (run eco-8), so the ECO's routed database, its
-  sign-off and release 1.3 are still to come.
+- The one-shot ECO is not signed off (runs eco-10 and eco-11 in
+  `runs/eco_once.rst`), so release 1.3 is still to come.
 
 Noticed and not yet acted on:
 
@@ -233,5 +238,5 @@ Noticed and not yet acted on:
 - 537 hold cells remain on scan links between leaf buffers under one clock
   gate. The tree stage adds 895 hold cells against 219 in final-5, from the
   same scripts.
-- The ECO stage's last change (delay cells barred from repair_design) has not
-  been routed.
+- The repair stage's last change (`make eco`: delay cells barred from
+  repair_design) has not been routed.
