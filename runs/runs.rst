@@ -802,6 +802,16 @@ A dash marks a figure that the stage does not produce.
      - 0
      - 9,156.5
      - `One-shot descriptor ECO`_
+   * - eco-11
+     - 7fe9275 on final-10
+     - one-shot ECO with 23 release nets buffered; route attempt 1 met DRT-1231 on eco-8's pin; attempt 2 (its net rerouted too) met none and stood at 5 violations after six iterations when the session stopped, so it has no database or sign-off
+     - +70.5 (new paths, placement)
+     - `-`
+     - +30.7 (FF, placement)
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
