@@ -277,8 +277,8 @@ eco-10, with the same release database and no buffers, the router did not
 stop there. The router went on after the message, and the first attempt
 was stopped by hand at 30% of the iteration. The second attempt destroys
 net2429's wire too and routes it from its guides.
-The second attempt met no DRT-1231. Its iterations left 2,857, 1,056, 971
-and then a handful of violations, and it stood at 5 after six iterations
+The second attempt met no DRT-1231. Its iterations left 2,857, 1,056, 971,
+69, 5 and 5 violations, and it stood at 5 after six iterations
 when the session stopped (52 min in), so eco-11 has no routed database,
 no GDS and no sign-off. Whether the buffers clear the core setup miss of
 eco-10 is therefore not known.
