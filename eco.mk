@@ -120,8 +120,11 @@ $(ECO_FLOW)/7_2_eco_route.odb: $(ECO_FLOW)/7_1_eco_grt.odb
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_eco_route.odb
 	ECO_STEP=final $(ECO_RUN) eco/once.tcl > $(ECO_FLOW)/6_final.log 2>&1 || { tail -30 $(ECO_FLOW)/6_final.log; rm -f $@; exit 1; }
 
-# GDS by the flow's own rule, run on the ECO folder with its database taken as made
+# GDS by the flow's own rule, run on the ECO folder with its database taken as
+# made. That rule sees the database as old (-o), so a GDS from an earlier
+# database would stand: it is removed first.
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
+	rm -f $@
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 
 # Hand-off views of the ECO's database, by the release's rules and check, in
