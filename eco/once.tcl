@@ -247,12 +247,18 @@ if {$step eq "logic"} {
     if {[dict size $placed] != [llength $new_cells]} {
         stop "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells have no placed neighbour"
     }
-    # Release nets that take three or more new loads get a new buffer, which
-    # starts at the net's driver and takes those loads, so that the release
-    # paths through the net see one pin and a short wire more. In run eco-10
-    # eleven new loads on the core clear net (_47363_/Y) slowed the reset paths
-    # into the predictor by 124 ps at SS. With two loads as the bar, 78 nets
-    # took buffers, over the ECO's goal of 300 cells added; with three, 23.
+    # Release nets that take three or more new loads, or a new load more than
+    # 20 um from the driver, get a new buffer, which starts at the net's driver
+    # and takes those loads, so that the release paths through the net see one
+    # pin and a short wire more. In run eco-10 eleven new loads on the core
+    # clear net (_47363_/Y) slowed the reset paths into the predictor by 124 ps
+    # at SS. With two loads as the bar, 78 nets took buffers, over the ECO's
+    # goal of 300 cells added; with three, 23. In run eco-11 one new load 51 um
+    # from the reset synchroniser's output (DFFASRHQNx1) added about 9.5 fF to
+    # its net and the same reset paths missed by 33 ps. 20 um of wire is about
+    # 4 fF, seven times a buffer's input; in eco-11, 21 release nets had a new
+    # load farther than that.
+    set buffer_distance [expr {20 * [$block getDefUnits]}]
     set buffers 0
     foreach name [lsort [dict keys $touched]] {
         set net [$block findNet $name]
@@ -268,7 +274,14 @@ if {$step eq "logic"} {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] < 3 || $driver eq "" || [lsearch -exact $new_cells $driver] >= 0} {
+        if {$driver eq "" || [lsearch -exact $new_cells $driver] >= 0} {
+            continue
+        }
+        set far 0
+        foreach iterm $loads {
+            set far [expr {max($far, [distance [location $driver] [location [$iterm getInst]]])}]
+        }
+        if {[llength $loads] < 3 && $far <= $buffer_distance} {
             continue
         }
         incr buffers
@@ -285,9 +298,10 @@ if {$step eq "logic"} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend new_cells $buffer
-        puts "eco: [$buffer getName] takes [llength $loads] new loads of $name"
+        puts [format "eco: %s takes %d new loads of %s, the farthest %.1f um from its driver" \
+            [$buffer getName] [llength $loads] $name [expr {$far / double([$block getDefUnits])}]]
     }
-    puts "eco: $buffers release nets with three or more new loads buffered"
+    puts "eco: $buffers release nets with three or more new loads, or one farther than 20 um, buffered"
     set start [dict create]
     foreach inst $new_cells {
         dict set start [$inst getName] [location $inst]
@@ -499,6 +513,23 @@ if {$step eq "logic"} {
             [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay max -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]] \
             [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay min -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]]]
     }
+
+    # Release paths through the drivers of the release nets that took new
+    # loads, with the same estimated parasitics (in eco-11 the reset paths
+    # into the predictor missed there, not through the new cells)
+    set release_drivers {}
+    foreach name [lsort [dict keys $touched]] {
+        if {[dict exists $release_nets $name]} {
+            lappend release_drivers {*}[get_pins -quiet -of_objects [get_nets -quiet $name] -filter direction==output]
+        }
+    }
+    if {![llength $release_drivers]} {
+        stop "eco: no driver found for the release nets that took new loads"
+    }
+    set path [lindex [find_timing_paths -corner SS -path_delay max -through $release_drivers] 0]
+    puts [format "eco SS: worst setup slack %.1f ps through the drivers of %d release nets with new loads, %s to %s" \
+        [sta::time_sta_ui [$path slack]] [llength $release_drivers] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 
     # every cell that was there keeps its place and size
     set changed 0
