@@ -146,7 +146,7 @@ eco-paths: $(ECO_FLOW)/6_final.odb
 	  pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(ECO_FLOW)/eco_paths_*.log | grep "^eco paths\|^ERROR"; exit $$status
+	cat $(ECO_FLOW)/eco_paths_SS_*.log $(ECO_FLOW)/eco_paths_FF_*.log | grep "^eco paths\|^ERROR"; exit $$status
 
 # The report must refuse the release database, which has no cell of the ECO.
 eco-paths-bad: $(FLOW_DIR)/6_final.odb
