@@ -256,8 +256,9 @@ if {$step eq "logic"} {
     # goal of 300 cells added; with three, 23. In run eco-11 one new load 51 um
     # from the reset synchroniser's output (DFFASRHQNx1) added about 9.5 fF to
     # its net and the same reset paths missed by 33 ps. 20 um of wire is about
-    # 4 fF, seven times a buffer's input; in eco-11, 21 release nets had a new
-    # load farther than that.
+    # 4 fF, seven times a buffer's input. With that bar 14 more nets take a
+    # buffer, 37 in all. The once registers' scan inputs are joined later and
+    # are not buffered: they are shift paths.
     set buffer_distance [expr {20 * [$block getDefUnits]}]
     set buffers 0
     foreach name [lsort [dict keys $touched]] {
@@ -510,8 +511,8 @@ if {$step eq "logic"} {
     }
     foreach corner {SS FF} {
         puts [format "eco %s: worst setup slack %.1f ps, worst hold slack %.1f ps through the new cells" $corner \
-            [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay max -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]] \
-            [sta::time_sta_ui [[lindex [find_timing_paths -corner $corner -path_delay min -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]]]
+            [sta::time_sta_ui [[lindex [find_timing_paths -sort_by_slack -corner $corner -path_delay max -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]] \
+            [sta::time_sta_ui [[lindex [find_timing_paths -sort_by_slack -corner $corner -path_delay min -through [get_pins -of_objects [get_cells eco_once_*]]] 0] slack]]]
     }
 
     # Release paths through the drivers of the release nets that took new
@@ -526,7 +527,7 @@ if {$step eq "logic"} {
     if {![llength $release_drivers]} {
         stop "eco: no driver found for the release nets that took new loads"
     }
-    set path [lindex [find_timing_paths -corner SS -path_delay max -through $release_drivers] 0]
+    set path [lindex [find_timing_paths -sort_by_slack -corner SS -path_delay max -through $release_drivers] 0]
     puts [format "eco SS: worst setup slack %.1f ps through the drivers of %d release nets with new loads, %s to %s" \
         [sta::time_sta_ui [$path slack]] [llength $release_drivers] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]

@@ -37,7 +37,7 @@ set cells [get_cells {eco_once_* u_fault_injector.descriptor*once* u_fault_injec
 set pins [get_pins -of_objects $cells]
 set lines {}
 foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
+    set paths [find_timing_paths -sort_by_slack -path_delay $delay -through $pins -group_path_count 1]
     if {![llength $paths]} {
         stop "eco paths: no $check path through the ECO's cells in $mode"
     }

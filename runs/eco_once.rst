@@ -278,7 +278,78 @@ stop there. The router went on after the message, and the first attempt
 was stopped by hand at 30% of the iteration. The second attempt destroys
 net2429's wire too and routes it from its guides.
 The second attempt met no DRT-1231. Its iterations left 2,857, 1,056, 971,
-69, 5 and 5 violations, and it stood at 5 after six iterations
-when the session stopped (52 min in), so eco-11 has no routed database,
-no GDS and no sign-off. Whether the buffers clear the core setup miss of
-eco-10 is therefore not known.
+69, 5 and 5 violations, and it stood at 5 after six iterations when the
+session stopped (52 min in).
+
+The second attempt was then run again on the same logic-stage database
+(7fe9275's scripts, net2429 in the list of pins to reroute), with one
+change made for that run only and not committed: ``-drc_report_iter_step 1``
+on ``detailed_route``, which writes the violations after each iteration.
+It repeated the first run's counts and ended with none in its seventh
+iteration (56 min 39 s, peak 25.9 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2857.
+   [INFO DRT-0199]   Number of violations = 1056.
+   [INFO DRT-0199]   Number of violations = 971.
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The five that stood through the fifth and sixth iterations were on M3,
+between signal wires and the supply via stacks from M2 to M5: four near
+the command monitor's clock gates at (31 to 34, 125) um, on the clock
+nets ``clknet_0_u_cmd_monitor.entry[15].write_gate.gclk`` and
+``clknet_2_1__leaf_u_cmd_monitor.entry[1].write_gate.gclk``, release nets
+that kept their wires and that the repair iterations moved, and a short on
+net2743 at (60.9, 84.0) um, the scan-enable net that the ECO extended to
+``descriptor[0].once``. The stubborn-tile iteration cleared them.
+
+The final stage, GDS and ``signoff run signoff/cse_eco.toml`` followed on
+that database. (The GDS rule had kept eco-10's GDS, as the flow's rule
+takes the database as old; since b1e96e6 the rule removes it first. The
+GDS was made again by hand before the sign-off.) The sign-off ended
+SIGNOFF FAIL, 26 checks passing; every check bar slack and goals passed,
+bench 18 of 18, gatesim 24 of 24, equiv, frozen, DRC, LVS, routing,
+power, IR and mutants among them:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.033369 ns (at least 0), u_core_reset_sync.second$_DFF_PN0_/QN to u_predictor.g_slice[1].u_slice.p2_data[55]$_SDFF_PN0_/D; 21 of 25369 endpoints miss, by 0.5514 ns in all
+   fail nets_rerouted: 1136 (at most 600) [open: ...]
+
+The transmit window's items read as in the release (setup -8.0 ps SS,
+-3.8 ps TT, -2.5 ps FF; hold -14.5 ps SS) and stood under their rows. The
+buffer took the clear net's eleven loads, and ``_47363_`` now drives three
+pins, but the reset paths into the predictor still missed, by 33.4 ps
+where the release has +55.7 ps. The same path timed on both databases in
+one session each (SS, functional mode, the final stage's SPEF):
+
+.. table:: The reset path into p2_data[55], release and eco-11, SS
+
+   ===========================================  ===================  ===================
+   Stage                                        final-10             eco-11
+   ===========================================  ===================  ===================
+   u_core_reset_sync.second QN (DFFASRHQNx1)    1 load, 1.1 fF,      2 loads, 10.6 fF,
+                                                68.0 ps              122.8 ps
+   _47363_ (NOR2x1)                             2 loads, 21.5 ps     3 loads, 45.7 ps
+   _47364_ (AOI21x1)                            67.6 ps              76.0 ps
+   slack at p2_data[55]                         +55.7 ps             -33.4 ps
+   ===========================================  ===================  ===================
+
+The reset synchroniser's output net (``_00208_``) took one new load,
+``eco_once_34`` at (88.1, 83.2) um, 51 um from the synchroniser, with about
+9.5 fF of new wire, which the three-load bar did not buffer. The other
+figures: power 98.281 mW, wire 585,200 um, cells added 258, removed 10,
+resized 0, moved 0; worst paths through the ECO's cells (``make
+eco-paths``) setup +63.0 ps and hold +39.1 ps at SS, setup +448.0 ps and
+hold +12.6 ps at FF. The own checks passed: ``make eco-check`` (22 next
+states, 12,231 registers, 0 differences) and the cell report (SLVT
+3.78%).
+
+Since 614432b a release net is also buffered where a new load lies more
+than 20 um from its driver, and the logic stage prints the worst setup
+slack through the drivers of the release nets that took new loads, which
+is where eco-10 and eco-11 missed.
