@@ -804,13 +804,13 @@ A dash marks a figure that the stage does not produce.
      - `One-shot descriptor ECO`_
    * - eco-11
      - 7fe9275 on final-10
-     - one-shot ECO with 23 release nets buffered; route attempt 1 met DRT-1231 on eco-8's pin; attempt 2 (its net rerouted too) met none and stood at 5 violations after six iterations when the session stopped, so it has no database or sign-off
-     - +70.5 (new paths, placement)
-     - `-`
-     - +30.7 (FF, placement)
-     - `-`
-     - `-`
-     - `-`
+     - one-shot ECO with 23 release nets buffered; route attempt 1 met DRT-1231 on eco-8's pin; attempt 2 (its net rerouted too) stood at 5 violations after six iterations when a session stopped, and run again (per-iteration reports added for that run) ended with 0 in its seventh (56 min); sign-off FAIL: core setup (one far new load on the reset synchroniser's output), nets rerouted 1,136 of at most 600
+     - -33.4 (core, SS)
+     - -551 (core, SS)
+     - -14.5 (tx, SS); core met
+     - 0
+     - 0
+     - 9,158.2
      - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
