@@ -99,7 +99,9 @@ $(ECO_FLOW)/7_1_eco_grt.odb: $(ECO_FLOW)/once_plan.tcl eco/once.tcl $(ROUTE_COMM
 	grep "^eco" $(ECO_FLOW)/7_1_eco_grt.log | grep -v "stitched\|renamed\|on leaf"
 
 # Another run on this machine routes in detail at near 25 GB, so the route
-# waits until enough memory is free.
+# waits until enough memory is free. The wait looks once, before the first
+# attempt: a route that starts elsewhere at that time, still small, is not
+# seen (in eco-12 both then grew and the kernel killed the ECO's route).
 # A pin that the router finds without an access point (DRT-1231) is written
 # to reroute_pins.txt, and the next attempt routes its net again from its
 # guides, as far as ECO_ATTEMPTS attempts.

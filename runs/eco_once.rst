@@ -353,3 +353,32 @@ Since 614432b a release net is also buffered where a new load lies more
 than 20 um from its driver, and the logic stage prints the worst setup
 slack through the drivers of the release nets that took new loads, which
 is where eco-10 and eco-11 missed.
+
+Run eco-12
+==========
+
+eco-12 (614432b, ``make eco-flow`` on final-10) buffers a release net that
+takes three or more new loads, or one more than 20 um from its driver. 37
+nets took buffers, 14 more than in eco-11, the reset synchroniser's output
+``_00208_`` (one new load, 50.7 um away) among them, and 272 cells were
+added. The logic stage's estimates through the new cells were setup
++71.3 ps and hold +81.1 ps at SS, hold +30.7 ps at FF; 563 nets were
+touched, and 565 went to the router without wires. (The stage's new line
+for the release paths through the drivers of the nets with new loads
+printed the first path group's worst path, +786.1 ps on a register read
+path, not the worst of all groups; since 24c593a the stage and ``make
+eco-paths`` sort the paths by slack. The worst paths that eco-paths had
+reported for eco-10 and eco-11 were the worst of all groups, as a rerun on
+eco-11 with the sorted search gave the same four figures.)
+
+The route rule's first attempt met DRT-1231 on the same pin as eco-8 and
+eco-11, after 10 min, and the stage stopped by itself; the second attempt
+started on its own with that pin's net rerouted. That attempt was killed
+by the kernel for want of memory after 22 min: a clean ``make signoff`` of
+abfbe30 (final-11) had started its release detailed route in another
+checkout at the same time, and the rule's wait for 30 GB of free memory
+had passed before that route had grown. final-11 was stopped in its
+second routing iteration, its databases up to the tree stage equal to
+final-10's, and the second attempt of eco-12 was run again alone, as the
+rule runs it, with the list of pins to reroute that the first attempt had
+written.

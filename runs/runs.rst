@@ -812,6 +812,26 @@ A dash marks a figure that the stage does not produce.
      - 0
      - 9,158.2
      - `One-shot descriptor ECO`_
+   * - final-11
+     - abfbe30 (make signoff, clean checkout)
+     - stopped in the release's detailed route (second iteration) to give its memory to eco-12; synthesis, floorplan, placement and tree databases equal to final-10's
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-12
+     - 614432b on final-10
+     - one-shot ECO with 37 release nets buffered (three or more new loads, or one farther than 20 um); route attempt 1 met DRT-1231 on eco-8's pin and stopped by itself after 10 min; attempt 2 killed for memory beside final-11's route, then run again alone
+     - +71.3 (new paths, placement)
+     - `-`
+     - +30.7 (FF, placement)
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
