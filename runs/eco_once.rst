@@ -382,3 +382,97 @@ second routing iteration, its databases up to the tree stage equal to
 final-10's, and the second attempt of eco-12 was run again alone, as the
 rule runs it, with the list of pins to reroute that the first attempt had
 written.
+
+The second attempt, run alone, ended with no violation in its fifth
+iteration (45 min 13 s, peak 25.8 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2885.
+   [INFO DRT-0199]   Number of violations = 1002.
+   [INFO DRT-0199]   Number of violations = 970.
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final stage and the GDS followed by the route rule's own ``make
+eco-flow``. A later ``make eco-paths`` in the same checkout, moved on to
+b8d82eb, found eco/once.tcl newer than the logic stage's database and
+began the logic stage again; it was stopped within a minute, before it
+wrote a database, but its log replaced eco-12's logic-stage log, whose
+lines are quoted above from the terminal. The reports below were made with
+the final database taken as made (``make -o``).
+
+``signoff run signoff/cse_eco.toml --record`` on eco-12 (b8d82eb's
+configuration and pending list, which differ from 614432b's only in run
+records) ended SIGNOFF OPEN, 26 checks passing, with only the transmit
+window's slack items and the ECO's goal of rerouted nets open under their
+rows:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 42 items passed
+   OPEN  goals        7 of 8 items passed
+           fail nets_rerouted: 1140 (at most 600) [open: ...]
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cse_eco (not signed off): 26 passed; open: slack, goals
+
+Core setup at SS is met again (+1.6 ps, the release's figure and path).
+The record's row for cse_eco in runs/signoff.csv comes from this run.
+The goals read cells added 282 (the 272 new cells and the ten renamed
+enable flops, which placement counts as removed and added), removed 10,
+resized 0, moved 0, and nets rerouted 1,140: the 565 nets that went to the
+router without wires and about 575 release nets that its repair
+iterations moved.
+
+.. table:: Release 1.2 (signoff-10 on final-10) against the ECO (eco-12), sign-off figures
+
+   ===============================  ====================  ====================
+   Figure                           Release 1.2           eco-12
+   ===============================  ====================  ====================
+   setup, func, SS (core)           +1.6 ps               +1.6 ps
+   transmit setup, SS / TT / FF     -8.0 / -3.8 / -2.5    -8.0 / -3.8 / -2.5
+   transmit hold, SS                -14.5 ps              -14.5 ps
+   hold, func, SS / TT / FF         +29.7 / +15.2 / +6.5  +29.7 / +15.2 / +6.1
+   recovery, func, SS               +883.3 ps             +883.1 ps
+   setup, shift, SS                 +642.5 ps             +642.4 ps
+   hold, shift, SS / TT / FF        +20.9 / +13.6 / +4.4  +20.9 / +13.6 / +4.4
+   output hold, shift, FF           +30.4 ps              +30.1 ps
+   registers                        12,220                12,231
+   placed cells                     54,130                54,402
+   cell area                        9,129.6 um2           9,159.2 um2
+   utilisation                      59.38%                59.50%
+   wire length                      580,676 um            585,464 um
+   vias                             725,225               731,784
+   power (default corner)           98.192 mW             98.283 mW
+   static IR drop                   1.20% (8.4 mV)        1.20% (8.4 mV)
+   core_clk latency / skew          281.6 / 71.5 ps       282.3 / 71.5 ps
+   port skew                        35.1 ps               34.5 ps
+   clock-pin slew at TT             41.8 ps               41.8 ps
+   DRC markers (judged rules)       0                     0
+   lines / branches covered         98.0% / 95.8%         98.0% / 95.8%
+   mutants caught (draw of each)    30 of 30              30 of 30
+   ===============================  ====================  ====================
+
+Every slack item is as in the release or better, but for six by 0.1 to
+0.4 ps: functional hold at FF (+6.1 ps against +6.5 ps, from
+``u_fault_injector.stage0[8]`` to ``descriptor[2].fields0[8]``, a release
+path whose wires the router moved), output hold in shift mode at FF
+(+30.1 against +30.4 ps), and recovery at all three corners and shift
+setup, each 0.1 ps. So the ECO's aim that every item be at least as good
+as the release's is missed by those margins, all of them still met.
+
+.. table:: Worst paths through the ECO's cells in eco-12 (make eco-paths, sorted over all path groups)
+
+   ======  =====  ==========================================================================  =========
+   Corner  Check  Path                                                                        Slack
+   ======  =====  ==========================================================================  =========
+   SS      setup  u_regs.rd_latency_value[4] to descriptor[7].enabled                         +56.4 ps
+   SS      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled (scan in)         +39.7 ps
+   FF      setup  bus_addr[0] to reg_rdata[26]                                                +447.8 ps
+   FF      hold   u_write_checker.line_stage[0][6] to descriptor[1].enabled (scan in)         +12.4 ps
+   ======  =====  ==========================================================================  =========
+
+The own checks passed on eco-12: ``make eco-check`` (22 next states put to
+proof, 12,231 registers compared, 0 differences), scan shift on all
+sixteen chains with capture, the cell report (SLVT 3.78%), the reset
+simulation in its three release orders, and the hold report.

@@ -22,3 +22,26 @@ cse,setup_slack_ns,-0.006555
 cse,synth_cells,50036
 cse,timed_endpoints,51250
 cse,wire_length_um,580113
+cse_eco,bench_halfbursts_per_kcycle,1000
+cse_eco,bench_latency_early_lane0_cycles,5.697
+cse_eco,bench_latency_early_lane1_cycles,5.635
+cse_eco,bench_latency_late_lane0_cycles,3.705
+cse_eco,bench_latency_late_lane1_cycles,3.647
+cse_eco,bench_latency_max_cycles,5.703
+cse_eco,bench_latency_min_cycles,3.643
+cse_eco,bench_latency_start_lane0_cycles,4.7
+cse_eco,bench_latency_start_lane1_cycles,4.64
+cse_eco,cell_area_um2,9159.23
+cse_eco,core_area_um2,26408.7
+cse_eco,die_area_um2,27130
+cse_eco,excepted_endpoints,2380
+cse_eco,exceptions,17
+cse_eco,hold_slack_ns,-0.01453
+cse_eco,max_delays_ns,1
+cse_eco,multicycles,18
+cse_eco,period_ns,1
+cse_eco,power_mw,98.2832
+cse_eco,setup_slack_ns,-0.008005
+cse_eco,synth_cells,50540
+cse_eco,timed_endpoints,51283
+cse_eco,wire_length_um,585464

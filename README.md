@@ -50,16 +50,23 @@ planned by `eco/cones.py`) on the routed release database, with its own
 sign-off configuration `signoff/cse_eco.toml`. The patched copy passes the
 bench, 30 of 30 and 20 of 20 mutants and 98.0% of lines and 95.8% of
 branches (`make eco-function`, which CI runs on every landing). `make
-signoff` now applies the ECO and signs it off beside the release. The ECO
-routed to no violation on final-10 (run eco-10: 235 cells added, no
-release cell moved or resized, 528 nets routed from guides, 41 min), and
-equivalence, frozen, gate-level simulation, LVS, DRC and the own checks
-passed on it, as did its hand-off views (`make eco-views`). Its sign-off
-failed: new loads on the core clear net cost the reset paths into the
-predictor 122 ps of setup at SS, the router moved 1,100 nets against the
-ECO's goal of 600, and the record had no row for the ECO. The clear-net
-loads now go through new buffers (run eco-11, see `runs/eco_once.rst`).
-Release 1.3 has not been made.
+signoff` applies the ECO and signs it off beside the release.
+
+The ECO's latest run, eco-12 (commit 614432b on final-10), added 272 cells
+and buffered the 37 release nets that took three or more new loads or one
+more than 20 um from their driver; no release cell moved or was resized.
+It routed to no violation (45 min), and its sign-off ends SIGNOFF OPEN:
+every check passes, equivalence, frozen, gate-level simulation of the new
+tests on its final netlist, LVS, DRC and core setup (+1.6 ps, as in the
+release) among them, except the transmit window's items, as in the
+release, and the ECO's own goal of at most 600 rerouted nets (1,140: the
+router's repair iterations moved about 575 release nets beside the new
+wires). Six met slack items read 0.1 to 0.4 ps worse than in the release,
+functional hold at FF the largest (+6.1 ps against +6.5 ps). The own
+checks pass on it. Runs eco-10 and eco-11 had missed core setup through
+new loads on release nets, which the buffers now take. Release 1.3 has not
+been made: it needs one clean `make signoff` of the commit that carries
+these scripts (see `runs/eco_once.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -198,8 +205,9 @@ does not apply it, since the closing run left nothing that it repairs.
 
 ## Open items
 
-The first item below stands in `signoff/pending` with its figures. The
-other two fail no check of the release and have no pending row.
+The first item below stands in `signoff/pending` with its figures, and so
+do the open items of the ECO's configuration. The mutant item fails no
+check and has no pending row.
 
 - The transmit window (signoff-9: setup -8.0 ps at SS, -3.8 ps at TT, -2.5 ps
   at FF; hold -14.5 ps at SS). Four attempts are recorded. The 5% derate on
@@ -215,8 +223,13 @@ other two fail no check of the release and have no pending row.
   this mutant therefore depends on the load, and nothing in the bench or the
   configuration can change that (`runs/bench.rst`).
 
-- The one-shot ECO is not signed off (runs eco-10 and eco-11 in
-  `runs/eco_once.rst`), so release 1.3 is still to come.
+- The one-shot ECO is not signed off, and release 1.3 is still to come.
+  eco-12 leaves open, beside the transmit window as in the release, the
+  ECO's own goal of at most 600 rerouted nets (1,140; the router's repair
+  iterations move release nets beside the new wires whatever their wire
+  type, and no attempt to hold them has been made yet), and its own aim
+  that no sign-off item read worse than in the release (six met items 0.1
+  to 0.4 ps worse). Both stand in `signoff/pending` (`runs/eco_once.rst`).
 
 Noticed and not yet acted on:
 
