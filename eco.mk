@@ -63,7 +63,7 @@ ECO_RENAME  := u_fault_injector.match[*].enable=u_fault_injector.descriptor[*].e
 # held 18.6 GB at a fifth of its first iteration.
 ECO_MEMORY_GB := 30
 
-.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views eco-paths eco-paths-bad
+.PHONY: eco-synth eco-flow eco-check eco-check-bad eco-signoff eco-checks eco-views eco-paths eco-paths-bad eco-picture
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-flow: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
@@ -135,6 +135,12 @@ ECO_VIEWS := build/eco/views
 eco-views: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
 	  -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.gds views
+
+# Picture of the ECO's placement: cell density as in the release's picture,
+# with the ECO's added cells and once registers marked in red
+eco-picture: runs/eco_layout.png
+runs/eco_layout.png: $(ECO_FLOW)/6_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/6_final.def $@ 800 '^eco_once_|[.]once[$$]|stage_once[$$]'
 
 # Worst setup and hold paths through the ECO's cells, at SS and FF in each
 # mode, one session each

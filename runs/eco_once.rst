@@ -476,3 +476,11 @@ The own checks passed on eco-12: ``make eco-check`` (22 next states put to
 proof, 12,231 registers compared, 0 differences), scan shift on all
 sixteen chains with capture, the cell report (SLVT 3.78%), the reset
 simulation in its three release orders, and the hold report.
+
+runs/eco_layout.png (``make eco-picture``, drawn from eco-12's final DEF)
+shows the cell density without fill, with the ECO's 272 cells in red: most
+stand beside the fault injector's descriptor registers, at about x 40 to
+66 um and y 78 to 118 um. The marks further out are buffers at the drivers
+of release nets: five near the north edge (y 126 to 132 um, the reset
+synchroniser's among them) and seven along y 70 to 84 um between x 80 and
+178 um.
