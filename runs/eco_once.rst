@@ -475,7 +475,11 @@ as the release's is missed by those margins, all of them still met.
 The own checks passed on eco-12: ``make eco-check`` (22 next states put to
 proof, 12,231 registers compared, 0 differences), scan shift on all
 sixteen chains with capture, the cell report (SLVT 3.78%), the reset
-simulation in its three release orders, and the hold report.
+simulation in its three release orders, and the hold report. ``make
+eco-views`` on eco-12 (with its database taken as made) wrote the views and
+passed their check: eight timing models of 2,634 or 2,632 arcs, 2,520 of
+them compared with flat timing, and both SDC views within 0.00 ps of the
+constraints' port slacks at SS and FF.
 
 runs/eco_layout.png (``make eco-picture``, drawn from eco-12's final DEF)
 shows the cell density without fill, with the ECO's 272 cells in red: most

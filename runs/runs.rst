@@ -824,7 +824,7 @@ A dash marks a figure that the stage does not produce.
      - `One-shot descriptor ECO`_
    * - eco-12
      - 614432b on final-10
-     - one-shot ECO with 37 release nets buffered (three or more new loads, or one farther than 20 um); route attempt 1 met DRT-1231 on eco-8's pin and stopped by itself after 10 min; attempt 2 killed for memory beside final-11's route, then run again alone: 0 violations in 45 min; sign-off OPEN (transmit window and the goal of rerouted nets, 1,140 of at most 600), core setup met, own checks pass; its figures are the cse_eco row of the record
+     - one-shot ECO with 37 release nets buffered (three or more new loads, or one farther than 20 um); route attempt 1 met DRT-1231 on eco-8's pin and stopped by itself after 10 min; attempt 2 killed for memory beside final-11's route, then run again alone: 0 violations in 45 min; sign-off OPEN (transmit window and the goal of rerouted nets, 1,140 of at most 600), core setup met, own checks and eco-views pass; its figures are the cse_eco row of the record
      - -8.0 (tx, SS); core +1.6
      - `-`
      - -14.5 (tx, SS); core +6.1 (FF)
