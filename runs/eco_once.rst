@@ -453,13 +453,15 @@ iterations moved.
    mutants caught (draw of each)    30 of 30              30 of 30
    ===============================  ====================  ====================
 
-Every slack item is as in the release or better, but for six by 0.1 to
-0.4 ps: functional hold at FF (+6.1 ps against +6.5 ps, from
-``u_fault_injector.stage0[8]`` to ``descriptor[2].fields0[8]``, a release
-path whose wires the router moved), output hold in shift mode at FF
-(+30.1 against +30.4 ps), and recovery at all three corners and shift
-setup, each 0.1 ps. So the ECO's aim that every item be at least as good
-as the release's is missed by those margins, all of them still met.
+Fifteen slack items read worse than in the release, by 0.003 to 0.41 ps.
+Two are the transmit window's open setup items at SS and TT (by 0.005 and
+0.003 ps). Thirteen are met: functional hold at FF (+6.108 ps against
++6.517 ps, from ``u_fault_injector.stage0[8]`` to
+``descriptor[2].fields0[8]``, a release path whose wires the router
+moved), output hold in shift mode at FF (+30.075 against +30.446 ps),
+and recovery in both modes, shift setup, functional hold at TT and pulse
+width at SS, by 0.004 to 0.14 ps each. So the ECO's aim that every item be
+at least as good as the release's is missed by those margins.
 
 .. table:: Worst paths through the ECO's cells in eco-12 (make eco-paths, sorted over all path groups)
 

@@ -61,8 +61,8 @@ tests on its final netlist, LVS, DRC and core setup (+1.6 ps, as in the
 release) among them, except the transmit window's items, as in the
 release, and the ECO's own goal of at most 600 rerouted nets (1,140: the
 router's repair iterations moved about 575 release nets beside the new
-wires). Six met slack items read 0.1 to 0.4 ps worse than in the release,
-functional hold at FF the largest (+6.1 ps against +6.5 ps). The own
+wires). Thirteen met slack items read 0.004 to 0.41 ps worse than in the
+release, functional hold at FF the most (+6.1 ps against +6.5 ps). The own
 checks pass on it. Runs eco-10 and eco-11 had missed core setup through
 new loads on release nets, which the buffers now take. Release 1.3 has not
 been made: it needs one clean `make signoff` of the commit that carries
@@ -228,8 +228,9 @@ check and has no pending row.
   ECO's own goal of at most 600 rerouted nets (1,140; the router's repair
   iterations move release nets beside the new wires whatever their wire
   type, and no attempt to hold them has been made yet), and its own aim
-  that no sign-off item read worse than in the release (six met items 0.1
-  to 0.4 ps worse). Both stand in `signoff/pending` (`runs/eco_once.rst`).
+  that no sign-off item read worse than in the release (thirteen met items
+  0.004 to 0.41 ps worse). Both stand in `signoff/pending`
+  (`runs/eco_once.rst`).
 
 Noticed and not yet acted on:
 
