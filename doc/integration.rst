@@ -8,11 +8,16 @@ a hard macro with its lane and command pins on the west edge, facing the PHY,
 and its register, record, clock, reset and test pins on the north edge. The
 ports and registers are specified in *ROTANEV-CSE interface* and the design in
 *ROTANEV-CSE specification*. The block is not signed off yet, and the items
-still open are listed in `Open items`_. Figures below name the run that made
-them (final-9 is the routed database of release 1.2, signoff-9 the sign-off
-run on it and views-9 its hand-off views, final-7 the database of release 1.1
-and signoff-7 its sign-off run, final-5 the database of release 1.0, final-3
-and signoff-1 the first full pass).
+still open are listed in `Open items`_. Release 1.3 is release 1.2's
+database with one change made as an ECO, one-shot fault descriptors; what it
+changes for the top is in `Release 1.3: one-shot descriptors`_, and every
+other section holds for both releases. Figures below name the run that made
+them (eco-13 is the routed database of release 1.3 and eco-views-13 its
+hand-off views, final-12 the database of release 1.2 that the same run
+rebuilt, final-9 the database of release 1.2 as first handed off, signoff-9
+the sign-off run on it and views-9 its hand-off views, final-7 the database
+of release 1.1 and signoff-7 its sign-off run, final-5 the database of
+release 1.0, final-3 and signoff-1 the first full pass).
 
 Placement
 =========
@@ -492,6 +497,88 @@ in operation, and the top must drive those pins from the tester in shift
 mode. Shift mode has 642.5 ps of setup slack at SS, and its worst hold
 slack is 4.4 ps at FF, on a read-lane input that the tester drives in shift
 mode (signoff-9).
+
+Release 1.3: one-shot descriptors
+=================================
+
+Release 1.3 adds one-shot fault descriptors: DESC_STAGE0 bit 26, ``once``,
+as *ROTANEV-CSE interface* describes them in its sections Fault descriptors
+and One-shot descriptors and reads. Software finds out whether a copy has
+them by writing DESC_STAGE0 with ``once`` set and reading it back, since
+releases 1.0 to 1.2 read bit 26 as zero. The change was made on release
+1.2's routed database: ``make signoff`` rebuilds that database from the
+frozen RTL and scripts (final-12, whose DEF and netlist equal those of
+final-10, the rebuild of final-9), applies the ECO script to it (eco-13)
+and signs off both. ``make eco-views`` writes the views of eco-13 into
+build/eco/views/ by the rules and check of ``make views`` (eco-views-13,
+check PASS).
+
+These stay as in release 1.2: the outline, every pin with its layer, place
+and order, the keep-outs, the power grid, the place, orientation and size
+of every cell of release 1.2, the clock trees with their roots, the resets,
+the lanes and the constraints of both modes. A top built for release 1.2
+takes release 1.3 without a floorplan change.
+
+These change:
+
+* 272 cells are added in sites that fill held: most beside the fault
+  injector's descriptor registers, and 37 buffers at the drivers of release
+  nets that take new loads. Eleven of them are scan flops. The ten enable
+  flops of the descriptors keep their cells and places and take the names
+  of the patched RTL's registers (``u_fault_injector.descriptor[n].enabled``).
+  The timing netlist holds 54,413 cells, the LVS netlist 360,524.
+* The eleven new flops join the core_clk chains, so two chains grow and
+  one of them changes its scan_out polarity. The scan ports, the chains'
+  clocks and the falling flops at their heads are unchanged.
+
+  .. table:: Scan chains that change in release 1.3 (eco-13, scan shift check)
+
+     =====  ========  ===================  ===================
+     Chain  Clock     Release 1.2          Release 1.3
+     =====  ========  ===================  ===================
+     10     core_clk  840, not inverted    850, not inverted
+     11     core_clk  839, inverted        840, not inverted
+     =====  ========  ===================  ===================
+
+  The chains hold 12,223 flops in all. The tester's scan patterns for
+  chains 10 and 11 must follow the new lengths, and chain 11's scan_out now
+  equals scan_in 839 cycles earlier.
+* 1,140 nets are routed again: the 565 nets that the ECO touched or whose
+  pins' access points changed, and about 575 release nets that the router
+  moved beside them. Wire length grows from 580,676 um to 585,464 um.
+
+.. table:: Release 1.2 (signoff-12 on final-12) against release 1.3 (eco-13)
+
+   ===============================  ====================  ====================
+   Figure                           Release 1.2           Release 1.3
+   ===============================  ====================  ====================
+   setup, func, SS (core)           +1.6 ps               +1.6 ps
+   transmit setup, SS / TT / FF     -8.0 / -3.8 / -2.5    -8.0 / -3.8 / -2.5
+   transmit hold, SS                -14.5 ps              -14.5 ps
+   hold, func, SS / TT / FF         +29.7 / +15.2 / +6.5  +29.7 / +15.2 / +6.1
+   setup, shift, SS                 +642.5 ps             +642.4 ps
+   hold, shift, SS / TT / FF        +20.9 / +13.6 / +4.4  +20.9 / +13.6 / +4.4
+   core_clk latency / skew          281.6 / 71.5 ps       282.3 / 71.5 ps
+   port skew                        35.1 ps               34.5 ps
+   power, sustained workload, TT    98.192 mW             98.283 mW
+   static IR drop, VDD              1.20% (8.4 mV)        1.20% (8.4 mV)
+   cell area                        9,129.6 um²           9,159.2 um²
+   ===============================  ====================  ====================
+
+The abstract LEF of release 1.3 equals release 1.2's (eco-views-13
+against views-12, the views of final-12). The SDC views differ only in the
+register whose clock pin is the reference of the core_clk port delays: the
+ECO moved core_clk's mean arrival by 0.7 ps, and the views now name
+``u_write_checker.line_valid[48]`` in place of
+``u_cmd_monitor.entry[11].read_fields[17]``. A top that reads the views
+takes the new files as they are.
+
+The worst paths through the new cells have setup slack of +56.4 ps and
+hold slack of +39.7 ps at SS, and +447.8 ps and +12.4 ps at FF (``make
+eco-paths`` on eco-13). The timing models have the same arcs as release
+1.2's (2,634 in func, 2,632 in shift), and both SDC views give the
+constraints' port slacks within 0.00 ps at SS and FF (eco-views-13). The
+allowance for the top's supply drop in `Power`_ holds for release 1.3.
 
 Open items
 ==========

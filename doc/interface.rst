@@ -578,8 +578,8 @@ again before its half A starts. Word 0 of a descriptor committed with once set
 and enable clear reads the same as that of a one-shot descriptor that has
 fired, so software that needs to tell them apart keeps its own record of what
 it committed. A descriptor committed with once set
-and enable clear matches nothing. The frozen RTL of release 1.1 has no
-one-shot descriptors, and there bit 26 reads as zero. Software finds out
+and enable clear matches nothing. Releases 1.0 to 1.2 have no one-shot
+descriptors, and there bit 26 reads as zero; release 1.3 has them. Software finds out
 whether a block has them by writing DESC_STAGE0 with once set and reading it
 back, because a block without them reads bit 26 as zero.
 

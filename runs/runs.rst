@@ -832,6 +832,56 @@ A dash marks a figure that the stage does not produce.
      - 0
      - 9,159.2
      - `One-shot descriptor ECO`_
+   * - final-12
+     - e6e47fb (make signoff, clean checkout)
+     - synthesis to fill, SPEF and GDS, the database of release 1.2 rebuilt for release 1.3: DEF and netlist equal to final-10's, SPEF equal but for its date line
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 0
+     - 9,129.6
+     - `One-shot descriptor ECO`_
+   * - signoff-12
+     - e6e47fb (make signoff, clean checkout, 3 h 11 min with eco-13, peak 25.8 GB)
+     - release sign-off, OPEN (transmit window only), record of cse compared and equal, own checks pass
+     - -8.0 (tx, SS); core +1.6
+     - `-`
+     - -14.5 (tx, SS); shift +4.4 (FF)
+     - 0
+     - 0
+     - 9,129.6
+     - `One-shot descriptor ECO`_
+   * - eco-13
+     - e6e47fb on final-12 (in the same make signoff)
+     - the ECO of release 1.3: route attempt 1 stopped by itself at DRT-1231 on eco-8's pin after 10 min, attempt 2 routed to 0 violations in 46 min; DEF and netlist equal to eco-12's; sign-off OPEN (transmit window and the goal of rerouted nets, 1,140 of at most 600), 27 checks passed, record of cse_eco compared and equal; eco-check and own checks pass
+     - -8.0 (tx, SS); core +1.6
+     - `-`
+     - -14.5 (tx, SS); core +6.1 (FF)
+     - 0
+     - 0
+     - 9,159.2
+     - `One-shot descriptor ECO`_
+   * - views-12
+     - e6e47fb on final-12
+     - ``make views`` (database taken as made), to compare with eco-views-13: check PASS; LEF equal, SDC views differ only in the core_clk reference register
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
+   * - eco-views-13
+     - e6e47fb on eco-13
+     - ``make eco-views`` (database taken as made): views written and checked, PASS, 14 min 44 s
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `One-shot descriptor ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

@@ -64,9 +64,17 @@ router's repair iterations moved about 575 release nets beside the new
 wires). Thirteen met slack items read 0.004 to 0.41 ps worse than in the
 release, functional hold at FF the most (+6.1 ps against +6.5 ps). The own
 checks pass on it. Runs eco-10 and eco-11 had missed core setup through
-new loads on release nets, which the buffers now take. Release 1.3 has not
-been made: it needs one clean `make signoff` of the commit that carries
-these scripts (see `runs/eco_once.rst`).
+new loads on release nets, which the buffers now take.
+
+Release 1.3 (tag `v1.3`, `doc/release-1.3.rst`) hands off eco-13: one
+`make signoff` from a clean checkout of commit e6e47fb (3 h 11 min, peak
+25.8 GB) rebuilt release 1.2's database (final-12, the DEF and netlist of
+final-10; signoff-12 OPEN on the transmit window only, its record equal to
+release 1.2's), applied the ECO (eco-13, the DEF and netlist of eco-12) and
+signed it off: SIGNOFF OPEN, 27 checks passed, open only on the transmit
+window and the goal of rerouted nets, its record equal to eco-12's. The own
+checks pass on both databases, and `make eco-views` passed its check
+(eco-views-13). What changes for the top is in the integration notes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -223,8 +231,8 @@ check and has no pending row.
   this mutant therefore depends on the load, and nothing in the bench or the
   configuration can change that (`runs/bench.rst`).
 
-- The one-shot ECO is not signed off, and release 1.3 is still to come.
-  eco-12 leaves open, beside the transmit window as in the release, the
+- The one-shot ECO of release 1.3 is not signed off. eco-13, as eco-12,
+  leaves open, beside the transmit window as in the release, the
   ECO's own goal of at most 600 rerouted nets (1,140; the router's repair
   iterations move release nets beside the new wires whatever their wire
   type, and no attempt to hold them has been made yet), and its own aim
