@@ -654,8 +654,16 @@ if {$step eq "logic"} {
         }
         close $file
     }
+    # With ECO_HOLD set, the nets that keep their wires are held in place
+    # (eco/hold.tcl), and only the nets without wires are routed.
+    source eco/hold.tcl
+    set held {}
+    if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"} {
+        set held [hold_nets $block]
+    }
     file delete -force $report.drc.rpt
     detailed_route -output_drc $report.drc.rpt -verbose 1
+    free_held_nets $held
     if {![file exists $report.drc.rpt]} {
         stop "eco: the detailed route wrote no violation report"
     }

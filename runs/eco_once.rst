@@ -490,3 +490,39 @@ stand beside the fault injector's descriptor registers, at about x 40 to
 of release nets: five near the north edge (y 126 to 132 um, the reset
 synchroniser's among them) and seven along y 70 to 84 um between x 80 and
 178 um.
+
+Release run (final-12 and eco-13)
+=================================
+
+One ``make signoff`` from a clean checkout of e6e47fb made release 1.3: 3 h
+11 min, peak 25.8 GB. final-12 wrote final-10's DEF and netlist and
+signoff-12 read release 1.2's recorded figures. eco-13 repeated eco-12:
+the logic stage touched 563 nets and sent 565 to the router, route attempt 1
+stopped at DRT-1231 on ``u_rx_lane1.u_fifo.entries[401]/SE`` after 10 min,
+attempt 2 routed to 0 violations in 46 min (2,885, 1,002, 970, 60, 0), and
+its DEF and netlist equal eco-12's. Its sign-off ended SIGNOFF OPEN, 27
+checks passed, with the record compared and equal to eco-12's row. eco-check,
+eco-checks, eco-paths (the four figures of eco-12) and eco-views passed.
+
+The net of that pin (net2429) ends on the pin, in release 1.2's database,
+with an M2 piece 3 nm long (x 19.950 to 19.953 um, y 61.596 to 61.614 um).
+Whether that piece causes the access point error has not been tested.
+
+Attempt 1 to hold the release nets (eco-14)
+===========================================
+
+eco-14 routed eco-12's logic-stage database with every net that keeps its
+wire held as special wires (``eco/hold.tcl``, run with ``ECO_HOLD=1``): each
+such net's wire is copied shape by shape into special wires and detached,
+its pins are disconnected and its guides cleared for the route, and all of
+it is given back after the route. 54,551 nets were held (1,313,242 shapes)
+and 578 nets were routed. The router used 11.8 GB and no DRT-1231 was met,
+but it did not converge: 1,508 violations after the first iteration, 105 at
+the sixteenth, then between 105 and 360 to the 64th, 1 h 51 min in all. It
+ended with 160 violations (80 shorts, 57 end-of-line keep-outs, 14
+end-of-line spacings, 9 metal spacings), so the stage stopped and wrote no
+routed database. The new wires need room that only moving release wires
+gives. The next attempt would hold only the nets away from the new cells
+and let the router move the rest, or route the remaining violations again
+without holding. The ECO's route in ``make signoff`` is unchanged
+(``ECO_HOLD`` unset).

@@ -235,7 +235,7 @@ check and has no pending row.
   leaves open, beside the transmit window as in the release, the
   ECO's own goal of at most 600 rerouted nets (1,140; the router's repair
   iterations move release nets beside the new wires whatever their wire
-  type, and no attempt to hold them has been made yet), and its own aim
+  type; attempt 1 to hold them, eco-14, did not converge), and its own aim
   that no sign-off item read worse than in the release (thirteen met items
   0.004 to 0.41 ps worse). Both stand in `signoff/pending`
   (`runs/eco_once.rst`).
