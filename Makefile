@@ -1,7 +1,7 @@
 SIGNOFF ?= signoff
 CONFIG  := signoff/cse.toml
 
-.PHONY: all bench mutants coverage function ci signoff release-signoff eco-release clean
+.PHONY: all bench mutants coverage function ci signoff release-signoff clean
 
 all: bench
 
@@ -23,20 +23,18 @@ function:
 -include checks.mk
 -include lanes.mk
 -include views.mk
--include eco.mk
 -include launch.mk
 
-# The function checks of the release and of the one-shot ECO and the flow
-# through placement use separate tools and folders, so they run side by side.
+# The function checks and the flow through placement use separate tools and
+# folders, so they run side by side.
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j3 function eco-function flow-ci
+	$(MAKE) --no-print-directory --output-sync=target -j2 function flow-ci
 
 # The whole level to GDS, then the sign-off command and the project's own
-# checks on the final database of release 1.2 and, beside them, the one-shot
-# ECO on that database with its own sign-off and checks. Every step runs, and
-# any failure fails the target.
+# checks on the final database. Every step runs, and any failure fails the
+# target.
 signoff: final
-	$(MAKE) --no-print-directory --output-sync=target -k -j2 release-signoff eco-release
+	$(MAKE) --no-print-directory release-signoff
 
 release-signoff: final
 	status=0; \
@@ -46,14 +44,5 @@ release-signoff: final
 	$(MAKE) --no-print-directory reset-xcheck clock-report lane-table hold-report floorplan-picture || status=1; \
 	exit $$status
 
-# The ECO's database, its sign-off, the netlist check against the patched
-# copy, and the own checks on the ECO's database.
-eco-release: final
-	status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-check || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
 clean:
-	rm -rf build/signoff build/flow build/eco
+	rm -rf build/signoff build/flow

@@ -50,7 +50,8 @@
       "+test=phases",
       "+test=descriptors",
       "+test=module_errors",
-      "+test=loop"
+      "+test=loop",
+      "+test=once"
     ]
   },
   "spec": "doc/spec.rst",

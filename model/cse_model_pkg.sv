@@ -392,6 +392,7 @@ package cse_model_pkg;
   typedef struct packed {
     bit enable;
     bit row_any;
+    bit once;
     bit [2:0] rank;
     bit [2:0] bank_group;
     bit [1:0] bank;
@@ -402,7 +403,7 @@ package cse_model_pkg;
   } descriptor_t;
 
   function automatic bit [31:0] descriptor_word0(descriptor_t desc);
-    return {desc.enable, desc.row_any, 4'b0, desc.rank, desc.bank_group, desc.bank, desc.row};
+    return {desc.enable, desc.row_any, 3'b0, desc.once, desc.rank, desc.bank_group, desc.bank, desc.row};
   endfunction
 
   function automatic bit [31:0] descriptor_word1(descriptor_t desc);
@@ -415,6 +416,7 @@ package cse_model_pkg;
     desc.bank = word0[19:18];
     desc.bank_group = word0[22:20];
     desc.rank = word0[25:23];
+    desc.once = word0[26];
     desc.row_any = word0[30];
     desc.enable = word0[31];
     desc.beat_mask = word1[15:0];
@@ -427,6 +429,7 @@ package cse_model_pkg;
     descriptor_t desc;
     desc.enable = 1;
     desc.row_any = row_any;
+    desc.once = 0;
     desc.rank = region[7:5];
     desc.bank_group = region[4:2];
     desc.bank = region[1:0];
@@ -671,6 +674,7 @@ package cse_model_pkg;
       entries[region].marks = two_lowest(entry.marks);
     endfunction
 
+    // every command given here is taken as queued, so a one-shot descriptor that matches a read is used up
     function context_t command(command_t cmd);
       context_t ctx;
       ctx.read = (cmd.opcode == OP_READ);
@@ -680,6 +684,9 @@ package cse_model_pkg;
       ctx.match = 0;
       if (ctx.read) begin
         for (int n = 0; n < descriptor_count; n++) ctx.match[n] = descriptor_match(descriptors[n], cmd);
+      end
+      for (int n = 0; n < descriptor_count; n++) begin
+        if (ctx.match[n] && descriptors[n].once) descriptors[n].enable = 0;
       end
       ctx.hit = (ctx.region == win_region) && (cmd.row[17:1] == win_row);
       return ctx;

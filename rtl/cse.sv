@@ -162,6 +162,7 @@ module cse #(
 
   // command monitor
   logic                         cmd_read;
+  logic                         cmd_queued;
   logic [7:0]                   cmd_region;
   logic [17:0]                  cmd_row;
   logic [FAULT_DESCRIPTORS-1:0] cmd_match;
@@ -193,6 +194,7 @@ module cse #(
     .win_row           (win_row),
     .win_base_write    (win_base_write),
     .cmd_read          (cmd_read),
+    .cmd_queued        (cmd_queued),
     .cmd_region        (cmd_region),
     .cmd_row           (cmd_row),
     .cmd_match         (cmd_match),
@@ -223,6 +225,7 @@ module cse #(
     .inject_en         (inject_en),
     .cmd_region        (cmd_region),
     .cmd_row           (cmd_row),
+    .cmd_queued        (cmd_queued),
     .cmd_match         (cmd_match),
     .desc_commit       (desc_commit),
     .desc_commit_index (desc_commit_index),

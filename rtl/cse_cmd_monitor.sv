@@ -12,6 +12,7 @@ module cse_cmd_monitor #(
   input  logic [16:0]            win_row,
   input  logic                   win_base_write,
   output logic                   cmd_read,
+  output logic                   cmd_queued,
   output logic [7:0]             cmd_region,
   output logic [17:0]            cmd_row,
   input  logic [DESCRIPTORS-1:0] cmd_match,
@@ -147,6 +148,7 @@ module cse_cmd_monitor #(
 
   assign push_read  = cmd_read & ~read_late & ~read_full;
   assign push_write = cmd_write & ~write_late & ~write_blocked & ~write_full;
+  assign cmd_queued = push_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

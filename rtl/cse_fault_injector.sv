@@ -7,6 +7,7 @@ module cse_fault_injector #(
   input  logic                   inject_en,
   input  logic [7:0]             cmd_region,
   input  logic [17:0]            cmd_row,
+  input  logic                   cmd_queued,
   output logic [DESCRIPTORS-1:0] cmd_match,
   output logic                   desc_commit,
   output logic [4:0]             desc_commit_index,
@@ -42,14 +43,17 @@ module cse_fault_injector #(
   // stage0 = {enable, row_any, region, row}, stage1 = {device, dq_mask, beat_mask}
   logic [27:0] stage0;
   logic [23:0] stage1;
+  logic        stage_once;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage0 <= '0;
       stage1 <= '0;
+      stage_once <= 1'b0;
     end else if (desc_req && bus_write) begin
       if (stage0_hit) begin
         stage0 <= {bus_wdata[31:30], bus_wdata[25:0]};
+        stage_once <= bus_wdata[26];
       end
       if (stage1_hit) begin
         stage1 <= bus_wdata[23:0];
@@ -59,7 +63,7 @@ module cse_fault_injector #(
 
   logic unused_bits;
 
-  assign unused_bits = ^bus_wdata[29:26];
+  assign unused_bits = ^bus_wdata[29:27];
 
   // commit
   // The request stays open until the ack, so the index is taken from the bus. A commit waits
@@ -81,13 +85,17 @@ module cse_fault_injector #(
   assign desc_ack          = (desc_req & ~commit_start) | desc_commit;
 
   // descriptors
-  logic [27:0] word0 [DESCRIPTORS];
-  logic [23:0] word1 [DESCRIPTORS];
+  // word0 = {enable, row_any, once, region, row}
+  logic [28:0]            word0 [DESCRIPTORS];
+  logic [23:0]            word1 [DESCRIPTORS];
+  logic [DESCRIPTORS-1:0] fire;
 
   for (genvar n = 0; n < DESCRIPTORS; n++) begin : descriptor
     logic        load;
     logic        gclk;
-    logic [27:0] fields0;
+    logic        enabled;
+    logic        once;
+    logic [26:0] fields0;
     logic [23:0] fields1;
 
     assign load = desc_commit & (desc_commit_index == 5'(n));
@@ -102,23 +110,40 @@ module cse_fault_injector #(
     // Reset clears a descriptor through the staging words, which reset clears, while the gate
     // is held open. Core reset lasts at least two edges, so no reset mux is needed here.
     always_ff @(posedge gclk) begin
-      fields0 <= stage0;
+      fields0 <= stage0[26:0];
       fields1 <= stage1;
+      once    <= stage_once;
     end
 
-    assign word0[n] = fields0;
+    // one-shot clear
+    // The enable stays on the free clock so that the clear needs no gate. A commit to the same
+    // index in the cycle of the clear wins, and the new contents are loaded as written.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enabled <= 1'b0;
+      end else if (load) begin
+        enabled <= stage0[27];
+      end else if (fire[n]) begin
+        enabled <= 1'b0;
+      end
+    end
+
+    assign word0[n] = {enabled, fields0[26], once, fields0[25:0]};
     assign word1[n] = fields1;
   end
 
   // match at the command stage
+  // Only a read that is queued uses up a one-shot descriptor. A dropped read leaves it armed.
   for (genvar n = 0; n < DESCRIPTORS; n++) begin : match
     logic        enable;
     logic        row_any;
+    logic        once;
     logic [7:0]  region;
     logic [17:0] row;
 
-    assign {enable, row_any, region, row} = word0[n];
+    assign {enable, row_any, once, region, row} = word0[n];
     assign cmd_match[n] = enable & (region == cmd_region) & (row_any | (row == cmd_row));
+    assign fire[n]      = once & cmd_match[n] & cmd_queued;
   end
 
   // mask of the half in slot M
@@ -159,7 +184,7 @@ module cse_fault_injector #(
 
   // readback
   logic [5:0]  table_index;
-  logic [27:0] read0;
+  logic [28:0] read0;
   logic [23:0] read1;
 
   assign table_index = bus_addr[6:1];
@@ -178,11 +203,11 @@ module cse_fault_injector #(
   always_comb begin
     desc_rdata = '0;
     if (stage0_hit) begin
-      desc_rdata = {stage0[27:26], 4'h0, stage0[25:0]};
+      desc_rdata = {stage0[27:26], 3'h0, stage_once, stage0[25:0]};
     end else if (stage1_hit) begin
       desc_rdata = {8'h00, stage1};
     end else if (table_hit && !bus_addr[0]) begin
-      desc_rdata = {read0[27:26], 4'h0, read0[25:0]};
+      desc_rdata = {read0[28:27], 3'h0, read0[26:0]};
     end else if (table_hit) begin
       desc_rdata = {8'h00, read1};
     end
