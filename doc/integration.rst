@@ -171,9 +171,10 @@ The block is brought out of reset in the order below.
 
 Both resets are asserted asynchronously and released through synchronisers in
 the block, and need no timing in the top beyond the 1.0 ns bound of the
-functional constraints. While core_rst_n is low, tx_data and tx_clk are driven
-low within one core_clk cycle and stay low. The PHY's transmit receivers then
-see a stopped clock. A reset of cfg_rst_n alone leaves the core and its traffic
+functional constraints. From the first rising edge of core_clk in reset to the
+falling edge that follows, tx_data and tx_clk may carry a value that is not a
+lane word. From that falling edge on they are low, and the PHY's transmit
+receivers see a stopped clock. A reset of cfg_rst_n alone leaves the core and its traffic
 running. The effect of each reset at the ports is given in *ROTANEV-CSE
 interface*, section Resets.
 

@@ -251,7 +251,9 @@ Outcome records
 ===============
 
 A record is offered with rec_valid high and is taken at a rising edge of
-core_clk at which rec_valid and rec_ready are both high. While rec_valid is high
+core_clk at which rec_valid and rec_ready are both high. A record is offered from
+the third core_clk edge after the one at which it is complete, or from the edge at
+which the record before it is taken, whichever is later. While rec_valid is high
 and the record has not been taken, rec_data is stable. Records are offered in
 the order of their bursts' slots, and a new record can be offered in the cycle
 after one is taken. While rec_valid is low, rec_data holds the last record
@@ -321,7 +323,8 @@ be held stable while cfg_req is high. When the transfer is done, cfg_ack is high
 for exactly one cfg_clk cycle, and cfg_rdata holds the read data in that cycle
 (zero for a write). A write has taken effect in the core before its cfg_ack.
 
-The host lowers cfg_req in the cycle after it sees cfg_ack. The bridge does not
+The host may keep cfg_req high in the cycle after the cfg_ack cycle, and lowers
+it in the cycle after that unless it presents the next transfer. The bridge does not
 sample cfg_req again until at least two cfg_clk cycles after cfg_ack, so the
 next transfer can be presented at once and waits until the bridge is idle.
 While the core is out of reset, a transfer completes within 16 cfg_clk cycles.
@@ -362,8 +365,10 @@ other. Reserved bits read as zero. All reset values are those after core reset.
      - LANE_STATUS
      - RO, W1C
      - [0] overflow0, [1] underflow0, [2] overflow1, [3] underflow1 (0), sticky, cleared by
-       writing 1, an event in the clearing cycle stays set. [8] running0, [9] running1 (0),
-       read only, set while the lane's read pointer runs
+       writing 1, an event in the clearing cycle stays set. overflow and underflow are set
+       once for each crossing of the band's edge outward. A lane start sets neither, and a
+       restart leaves both as they are. [8] running0, [9] running1 (0), read only, set
+       while the lane's read pointer runs
    * - 0x005
      - RD_LATENCY
      - RW
@@ -417,7 +422,8 @@ other. Reserved bits read as zero. All reset values are those after core reset.
    * - 0x021
      - LOG_LEVEL
      - RO
-     - [6:0] records held, 0 to 64, including the one offered on rec_data (0)
+     - [6:0] records held, 0 to 64, including the one offered on rec_data (0). A record
+       counts from the edge after the one at which it is complete until it is taken
    * - 0x030
      - MT_REGION
      - RW
@@ -466,7 +472,8 @@ other. Reserved bits read as zero. All reset values are those after core reset.
      - DESC_STAGE0
      - RW
      - word 0 of a descriptor, fields in `Fault descriptors`_ (0). Reads back as written,
-       once included. Keeps its value until written again or core reset
+       once included, with bits 29 to 27 reading as zero. Keeps its value until written
+       again or core reset
    * - 0x041
      - DESC_STAGE1
      - RW
@@ -616,11 +623,13 @@ scheduled when it is taken, against the bursts already scheduled.
      - the command is dropped
 
 A dropped burst is still forwarded on the lanes, unchanged, but is not injected,
-decoded, counted, captured, checked or logged. EVENTS.collisions increases by one
-for every command that is dropped for overlap or that displaces writes, and
-EVENTS.queue overflows by one for every command dropped for a full queue. A
-command can fall before an earlier one of the same kind only after RD_LATENCY or
-WR_LATENCY has been lowered.
+decoded, counted, captured, checked or logged. EVENTS.collisions counts every
+command dropped under the first three rows of the table, for overlap or for
+falling before, and every read that displaces writes. EVENTS.queue overflows
+counts every command dropped for a full queue. A read that meets a scheduled
+read and scheduled writes is dropped under the first row, and the writes stay
+scheduled. A command can fall before an earlier one of the same kind only after
+RD_LATENCY or WR_LATENCY has been lowered.
 
 Configuration writes and bursts in flight
 -----------------------------------------
@@ -658,8 +667,9 @@ Configuration writes and bursts in flight
      - the first read whose half A reaches the slot after arm is set is captured. A read in
        flight may be the one captured
    * - LANE_CTRL trims
-     - take effect at once, so the lane repeats or skips lane words at that point. Trims are
-       changed only during training
+     - A LANE_CTRL write that takes effect at core_clk edge W acts on the lane's C0 word
+       from edge W + 2. There a new trim repeats or skips lane words, and a set restart bit
+       zeroes the word. Trims are changed only during training
 
 One-shot descriptors and reads
 ------------------------------
@@ -755,7 +765,9 @@ Register access and bursts on one entry
        write record six, and bursts are two slots long. Were it to occur, the read record
        enters the log first
    * - record built while the log holds 64 records
-     - the record is dropped and LOG_DROPS increases. The data path never waits
+     - the record is dropped when LOG_LEVEL is 64 just after the edge at which it is
+       complete, so a record taken at that edge makes room. LOG_DROPS increases. The data
+       path never waits
 
 Resets
 ======
@@ -768,8 +780,10 @@ Resets
      - Effect
    * - core_rst_n
      - Everything in the core domain and both lanes is reset. rec_valid falls at once and a
-       record not yet taken is lost. Commands are ignored. tx_data and tx_clk are driven low
-       within one core_clk cycle and stay low. Registers take their reset values, and
+       record not yet taken is lost. Commands are ignored. From the first rising edge of
+       core_clk in reset to the falling edge that follows, tx_data and tx_clk may carry a
+       value that is not a lane word. From that falling edge on they are low. Registers take
+       their reset values, and
        every fault descriptor is cleared and disabled, one-shot or not. Queues,
        pipelines and the log are emptied, every mark table entry reads as zero and every
        shadow line is invalid. The bridge starts no transfer. A transfer that is open and not
@@ -789,7 +803,8 @@ Resets
 Each reset must be held low for at least two cycles of its clock, with every
 clock running. core_rst_n leaves reset at the second rising edge of core_clk after
 it rises, and the first command taken is the one presented at the third rising
-edge. Both running bits are set within 20 core_clk cycles after that, and the
+edge. tx_clk runs again from that edge, and tx_data is low until the first word.
+Both running bits are set within 20 core_clk cycles after that, and the
 lanes must then be trained (see *ROTANEV-CSE specification*, section Lane
 framing and training). A register transfer presented in the first cycle after
 either reset ends waits until both sides are out of reset and is then carried

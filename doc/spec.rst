@@ -114,7 +114,8 @@ register).
 
 Every clock gate is open while its domain's reset is asserted, so that a
 synchronous reset reaches the flops behind it. The mark table macros and the
-shadow macros are not cleared by reset. An entry-valid flop per mark table
+shadow macros are not cleared by reset. A read's capture in flight when
+core_rst_n falls may or may not reach its shadow macro. An entry-valid flop per mark table
 region and a valid flop per shadow line are cleared instead, and an invalid
 entry reads as zero. What each reset does at the ports is given in
 *ROTANEV-CSE interface*, section Resets.
@@ -551,7 +552,9 @@ Residence is never re-centred while the lane runs. Drift of up to one full
 cycle either way keeps the trim-0 residence between 1.5 and 4.5 cycles. The
 read side compares the synchronised write count with the read pointer. When
 drift moves the residence out of that band, the lane reports overflow (residence
-above 4.5 cycles) or underflow (below 1.5 cycles) in LANE_STATUS. The lane keeps
+above 4.5 cycles) or underflow (below 1.5 cycles) in LANE_STATUS. overflow and
+underflow are set once for each crossing of the band's edge outward. A lane
+start sets neither, and a restart leaves both as they are. The lane keeps
 running, but its data can no longer be trusted, and the lane must be restarted
 and retrained.
 
