@@ -41,7 +41,7 @@ release-signoff: final
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cse || status=1; \
 	OUT=$(CHECKS_DIR)/scan_shift_final scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || status=1; \
 	DATABASE=$(FLOW_DIR)/6_final.odb openroad -threads 1 -no_splash -exit scripts/cell_report.tcl || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck clock-report lane-table hold-report floorplan-picture || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck clock-report lane-table pointer-delay hold-report floorplan-picture || status=1; \
 	exit $$status
 
 clean:

@@ -1,7 +1,7 @@
 LANE_TABLE = runs/lane_pins.rst
 LANE_LOGS = $(FLOW_DIR)/lanes
 
-.PHONY: lane-table lane-table-bad tx-breakdown tx-breakdown-bad
+.PHONY: lane-table lane-table-bad tx-breakdown tx-breakdown-bad pointer-delay pointer-delay-bad
 
 # pin slack and skew of every lane on the final database, one corner a session
 lane-table: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
@@ -39,3 +39,20 @@ tx-breakdown: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
 tx-breakdown-bad:
 	python3 scripts/tx_breakdown.py tests/cases/tx_breakdown_cut.log > $(LANE_LOGS)/breakdown_cut.log 2>&1; test $$? -eq 1
 	grep -m 1 "tx breakdown: tests/cases/tx_breakdown_cut.log is incomplete" $(LANE_LOGS)/breakdown_cut.log
+
+# delay of the lane write pointers into the read side at SS, against the
+# 200 ps that the read-to-transmit budget leaves
+POINTER_DELAY := runs/pointer_delay.txt
+
+pointer-delay: $(FLOW_DIR)/6_final.odb $(ROUTE_VIEWS)
+	@mkdir -p $(LANE_LOGS)
+	CORNER=SS DATABASE=$< SPEF=$(FLOW_DIR)/6_final.spef $(ROUTE_RUN) scripts/pointer_delay.tcl > $(LANE_LOGS)/pointer_SS.log 2>&1 \
+	  || { tail -12 $(LANE_LOGS)/pointer_SS.log; exit 1; }
+	grep "^pointer delay:" $(LANE_LOGS)/pointer_SS.log > $(POINTER_DELAY)
+	cat $(POINTER_DELAY)
+
+# The measurement must refuse a database without routing or parasitics.
+pointer-delay-bad: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(LANE_LOGS)
+	CORNER=SS DATABASE=$< $(ROUTE_RUN) scripts/pointer_delay.tcl > $(LANE_LOGS)/pointer_unrouted.log 2>&1; test $$? -eq 1
+	grep -m 1 "pointer delay: 3_place.odb has no routing that it can measure" $(LANE_LOGS)/pointer_unrouted.log

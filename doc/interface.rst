@@ -788,7 +788,10 @@ Resets
        pipelines and the log are emptied, every mark table entry reads as zero and every
        shadow line is invalid. The bridge starts no transfer. A transfer that is open and not
        yet acknowledged is carried out again after the core leaves reset and then
-       acknowledged, so a write in it is applied to the reset registers
+       acknowledged, so a write in it is applied to the reset registers. A core reset that
+       falls within the setup and hold window of the cfg_clk edge that raises cfg_ack may
+       be seen only after that edge. The transfer is then acknowledged at that edge, was
+       carried out once before the reset, and is not carried out again
    * - cfg_rst_n
      - Only the cfg side of the bridge is reset. A transfer open at that moment is abandoned
        without cfg_ack, and if it had already reached the core it may have taken effect.

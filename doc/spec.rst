@@ -105,8 +105,8 @@ register).
    ===========================  ==========================================================================
    Reset                        Reaches
    ===========================  ==========================================================================
-   core_rst_n                   every core_clk flop, and both lanes' rx domains through a synchroniser
-                                on each rx_clk
+   core_rst_n                   every core_clk flop, both lanes' rx domains through a synchroniser
+                                on each rx_clk, and a synchroniser on cfg_clk that tells the bridge
    cfg_rst_n                    the cfg_clk side of the register bridge only
    LANE_CTRL restart bit        one lane (its rx domain and the read side of its FIFO), held while the
                                 bit is set
@@ -119,6 +119,19 @@ core_rst_n falls may or may not reach its shadow macro. An entry-valid flop per 
 region and a valid flop per shadow line are cleared instead, and an invalid
 entry reads as zero. What each reset does at the ports is given in
 *ROTANEV-CSE interface*, section Resets.
+
+The register bridge passes a request level from cfg_clk to core_clk and an
+answer level back, each through two flops. A core reset clears the answer
+level at once, but the cfg side would see that only two samples later, so
+core_rst_n also clears a synchroniser on cfg_clk directly. While it reads low
+the bridge starts no transfer, and a transfer that is open drops its request
+and raises it again once the core is running and the old answer has gone. The
+core side acts only on a request that it has seen low since its reset, so a
+transfer is carried out once after the last reset that it sees. The
+acknowledgement is decided by one flop that samples the cleared synchroniser
+output directly, which leaves the setup and hold window of that cfg_clk edge
+as the only time at which a reset can fall after the decision. The bridge then
+holds off cfg_req for two more cfg_clk edges by its own state.
 
 Data path and pipeline
 ======================
@@ -543,8 +556,9 @@ follows the last one counted, loads it into C0 two core_clk cycles after the
 count was seen, and steps by one entry every cycle from then on.
 LANE_STATUS.running is set when the read pointer starts. Because the Gray copy
 of the write pointer is launched on the falling edge, the start residence with
-trim 0 lies between 2.5 and 3.5 cycles for any phase between rx_clk and
-core_clk. The trim (0 to 3) makes the lane read that many entries further back
+trim 0 lies between 2.5 + p and 3.5 + p cycles for any phase between rx_clk
+and core_clk, where p (at most 0.2 cycle) is derived in `Latency budget`_. The
+trim (0 to 3) makes the lane read that many entries further back
 and adds whole cycles of residence. Waiting for four entries ensures that even
 a trim of 3 reads an entry written since the reset.
 
@@ -603,19 +617,29 @@ drift counted.
    capture edge to FIFO write edge                             1
    residence, trim 0, over a full cycle of drift either way    1.5 to 4.5
    trim                                                        0 to 2
+   write pointer to the first synchroniser stage (p)           0.2 at most
    C0 edge to transmit launch edge                             1
    transmit flop, XOR and port buffer to the pin               about 0.15
-   **worst case**                                              **8.8**
+   **worst case**                                              **9.0**
    ==========================================================  ===============================
 
 Without insertion and output delays, pin to pin is 2 cycles plus the residence
 and the trim, so at the start (residence 2.5 to 3.5 cycles, trims at 0) it is
-4.5 to 5.5 cycles for any phase of rx_clk. The core_clk insertion does not
-appear, because it delays the C0 and transmit flops alike and is already part
-of the residence. The worst case, 8.8 cycles, is a lane at trim 2 that has
-drifted a full cycle late, which leaves 0.2 cycle to the limit. A trim of 3
-would exceed it (9.8 cycles), so training never sets one, and the drift run
-measures both ends of the drift on each lane.
+4.5 to 5.5 cycles for any phase of rx_clk, plus p. The core_clk insertion does
+not appear, because it delays the C0 and transmit flops alike and is already
+part of the residence. The worst case is a lane at trim 2 that has drifted a
+full cycle late, 8.8 cycles plus p. A trim of 3 would exceed the limit (9.8
+cycles), so training never sets one, and the drift run measures both ends of
+the drift on each lane.
+
+p is the delay from the falling rx_clk edge at the Gray flop of the write
+pointer to its value being set up at the first synchroniser stage, plus the
+lateness of the C0 clock against that stage's clock. A larger p moves the
+count later against C0, so it adds to the start residence and to every
+latency after it. The limit leaves p at most 0.2 cycle. The constraints bound
+the pointer path to 150 ps, with setup and the 30 ps uncertainty, and the
+remaining 50 ps hold the core_clk skew between the two flops, which is
+measured on the routed database with p itself.
 
 Floorplan
 =========
@@ -764,7 +788,8 @@ Every crossing (the FIFO entries and Gray pointers between rx_clk and core_clk,
 the bridge handshake between cfg_clk and core_clk, and the lane reset) is bounded
 by set_max_delay of 1.0 ns with no hold check. A FIFO entry is read at least 1.5
 cycles after it is written, so the bound leaves half a cycle for skew between
-the domains.
+the domains. The Gray pointers' paths to their first synchroniser stage are
+bounded to 150 ps instead, as derived in `Latency budget`_.
 
 The two resets are bounded in the same way in functional mode. In shift mode
 the tester holds them released, and the constraints set them to 1 by case
@@ -863,8 +888,8 @@ FIFO depth
 
 An entry must not be rewritten before it is read. With eight entries an entry is
 rewritten eight rx_clk cycles after it was written. The longest residence is 4.5
-cycles after a full cycle of drift plus a trim of 3, or 7.5 cycles, which leaves
-half a cycle. The shortest residence, 1.5 cycles, still exceeds the one-cycle
+cycles plus p after a full cycle of drift plus a trim of 3, or 7.7 cycles with
+p at its bound of 0.2 cycle, which leaves 0.3 cycle. The shortest residence, 1.5 cycles, still exceeds the one-cycle
 bound on the crossing by half a cycle.
 
 Queue depth
@@ -874,8 +899,12 @@ A context enters its queue at the edge after its command is registered and
 leaves when its half A moves into the slot, RL − 2 cycles later. Bursts of one
 direction that are not dropped for overlap start at least two cycles apart, so
 at the largest latency of 63 cycles at most ⌈61 / 2⌉ = 31 contexts of one
-direction wait at once, which 32 entries hold. A command that finds its queue
-full is dropped and counted.
+direction wait at once, which 32 entries hold. A write displaced by a read
+keeps its entry until its slot, and a later write can fall before it only
+after WR_LATENCY has been lowered, so only then can the write queue fill. Each
+write's start carries its entry, so write entries leave in slot order and not
+in the order in which they were queued. A command that finds its queue full is
+dropped and counted.
 
 Residence margins
 -----------------

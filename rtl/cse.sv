@@ -426,6 +426,7 @@ module cse #(
   cse_cfg_bridge u_cfg_bridge (
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
+    .test_mode  (test_mode),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -434,6 +435,7 @@ module cse #(
     .cfg_ack    (cfg_ack),
     .core_clk   (core_clk),
     .core_rst_n (rst_n),
+    .core_rst_pin_n (core_rst_n),
     .core_req   (reg_req),
     .core_write (reg_write),
     .core_addr  (reg_addr),

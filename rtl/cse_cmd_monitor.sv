@@ -142,13 +142,19 @@ module cse_cmd_monitor #(
   logic push_write;
 
   assign read_late       = |(read_shift & read_after);
-  assign write_late      = |(write_shift & write_after);
+  assign write_late      = |(write_shift & ~kill_shift & write_after);
   assign write_blocked   = |(read_shift & write_span);
   assign write_displaced = |(write_shift & ~kill_shift & read_span);
 
   assign push_read  = cmd_read & ~read_late & ~read_full;
   assign push_write = cmd_write & ~write_late & ~write_blocked & ~write_full;
   assign cmd_queued = push_read;
+
+  // A displaced write keeps its start to free its entry at its slot, and a later write can
+  // fall before it, so each start carries its entry and entries leave in slot order. No
+  // write lands on a displaced start, because the read that displaced it blocks that slot.
+  logic [4:0] write_entry [LAST:1];
+  logic [4:0] write_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,6 +165,18 @@ module cse_cmd_monitor #(
       read_start  <= read_shift | (read_at & {LAST{push_read}});
       write_start <= write_shift | (write_at & {LAST{push_write}});
       write_kill  <= kill_shift | (read_span & {LAST{push_read}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 1; j <= LAST; j++) begin
+      if (push_write && write_at[j]) begin
+        write_entry[j] <= write_tail;
+      end else if (j < LAST) begin
+        write_entry[j] <= write_entry[j+1];
+      end else begin
+        write_entry[j] <= '0;
+      end
     end
   end
 
@@ -174,36 +192,52 @@ module cse_cmd_monitor #(
   end
 
   // queue pointers
-  // Heads are one-hot so that the head select is a flat and-or.
+  // Heads are one-hot so that the head select is a flat and-or. Write entries carry a busy
+  // bit, since a displaced write frees its entry after a later write that falls before it.
   logic             pop_read;
   logic             pop_write;
   logic [DEPTH-1:0] read_head;
   logic [4:0]       read_tail;
   logic [5:0]       read_count;
+  logic [DEPTH-1:0] write_busy;
   logic [DEPTH-1:0] write_head;
-  logic [4:0]       write_tail;
-  logic [5:0]       write_count;
 
   assign pop_read   = read_start[1];
   assign pop_write  = write_start[1];
   assign read_full  = (read_count == 6'(DEPTH));
-  assign write_full = (write_count == 6'(DEPTH));
+  assign write_full = write_busy[write_tail];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_head[i] = (write_entry[1] == 5'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_head   <= DEPTH'(1);
       read_tail   <= '0;
       read_count  <= '0;
-      write_head  <= DEPTH'(1);
       write_tail  <= '0;
-      write_count <= '0;
     end else begin
       read_head   <= pop_read ? {read_head[DEPTH-2:0], read_head[DEPTH-1]} : read_head;
       read_tail   <= read_tail + 5'(push_read);
       read_count  <= read_count + 6'(push_read) - 6'(pop_read);
-      write_head  <= pop_write ? {write_head[DEPTH-2:0], write_head[DEPTH-1]} : write_head;
       write_tail  <= write_tail + 5'(push_write);
-      write_count <= write_count + 6'(push_write) - 6'(pop_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_busy <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_write && write_tail == 5'(i)) begin
+          write_busy[i] <= 1'b1;
+        end else if (pop_write && write_head[i]) begin
+          write_busy[i] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -87,6 +87,15 @@ what = "unread_input"
 names = ["cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]"]
 reason = "column bits 3 to 0 select a beat inside the burst, which the block does not use"
 
+# mutant draw
+# With a mutant site on a synchroniser's asynchronous clear, the clear becomes
+# a gate output whose falling edge the mutant simulation missed, so even the
+# run with no mutant on failed: a cfg_rst_n that fell 1 ns before a cfg_clk
+# edge left the second stage high and a transfer started.
+[[mutants.keep]]
+module = "cse_reset_sync"
+reason = "reset synchroniser with an asynchronous clear, simulated as written because a mutant site on its clear is not simulated as an edge"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -121,6 +121,7 @@ class cse_bench;
   endfunction
 
   function automatic void cfg_edge();
+    cfg_edge_at = $realtime;
     if (!pins.cfg_rst_n) cfg_reset_edges = cfg_reset_edges + 1;
     else cfg_reset_edges = 0;
     if (!pins.core_rst_n) core_reset_cfg_edges = core_reset_cfg_edges + 1;
@@ -134,6 +135,7 @@ class cse_bench;
       if (pins.cfg_ack && cfg_reset_edges > 0) fail("cfg_ack while cfg_rst_n holds the bridge in reset");
       if (pins.cfg_ack && core_reset_cfg_edges > 2) fail("cfg_ack while core_rst_n holds the core in reset");
     end
+    if (pins.cfg_ack) acks_seen++;
     ack_last = pins.cfg_ack;
   endfunction
 
@@ -222,14 +224,22 @@ class cse_bench;
       "drift": run_drift();
       "inject": run_inject();
       "marks": run_marks();
-      "window": run_window();
+      "window": begin
+        run_window();
+        run_displaced();
+      end
       "loop": run_loop();
       "log": run_log();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_bridge_reset();
+      end
       "phases": run_phases();
       "descriptors": run_descriptors();
       "module_errors": run_module_errors();
       "once": run_once();
+      "bridge_reset": run_bridge_reset();
+      "displaced": run_displaced();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (test_name != "resets" && test_name != "log") begin
@@ -648,6 +658,7 @@ class cse_bench;
   function automatic void check_first_word(int lane, lane_word_t word);
     int first_edge = -1;
     int found = -1;
+    int expected;
     if (!first_word_open[lane] || word == 0) return;
     first_word_open[lane] = 0;
     first_words_checked[lane]++;
@@ -657,14 +668,17 @@ class cse_bench;
       fail($sformatf("lane %0d: no rx_clk%0d edge recorded after the lane was enabled", lane, lane));
       return;
     end
+    // tx_data is low until the first word, so lane words of zero from edge 6 on look the same as no word
+    expected = first_edge + 5;
+    while (phy_word(lane, expected) == 0 && expected < first_edge + 16) expected++;
     for (int k = first_edge - 8; k <= first_edge + 16; k++)
       if (k > 0 && phy_word(lane, k) == word) found = k;
     if (found < 0)
       fail($sformatf("lane %0d: first word forwarded after core reset, %h, is none of the words of rx_clk%0d edges -7 to 17, expected edge 6 (edges counted from the third core_clk edge after core_rst_n rises)",
                      lane, word, lane));
-    else if (found != first_edge + 5)
-      fail($sformatf("lane %0d: first word forwarded after core reset came with rx_clk%0d edge %0d, expected edge 6 (edges counted from the third core_clk edge after core_rst_n rises, lane word %0d expected, %0d forwarded)",
-                     lane, lane, found - first_edge + 1, first_edge + 5, found));
+    else if (found != expected)
+      fail($sformatf("lane %0d: first word forwarded after core reset came with rx_clk%0d edge %0d, expected edge %0d (edges counted from the third core_clk edge after core_rst_n rises, lane word %0d expected, %0d forwarded)",
+                     lane, lane, found - first_edge + 1, expected - first_edge + 1, expected, found));
   endfunction
 
   function automatic string word_origin(int lane, lane_word_t word);
@@ -3441,6 +3455,346 @@ class cse_bench;
       fail($sformatf("unknown part %s of the run once", part));
   endtask
 
+  // register bridge across a core reset
+
+  realtime cfg_edge_at = 0.0;
+  int acks_seen = 0;
+
+  // core reset asserted at an absolute time, with the bench state cleared as core_reset does
+  task automatic core_reset_pulse(realtime at, realtime width);
+    #(at - $realtime);
+    pins.core_rst_n = 0;
+    in_reset = 1;
+    lane_mode[0] = LANE_IGNORE;
+    lane_mode[1] = LANE_IGNORE;
+    lane_offset_known[0] = 0;
+    lane_offset_known[1] = 0;
+    tx_clock_from = 1 << 30;
+    clear_bench_state();
+    model.reset();
+    rd_latency = 16;
+    wr_latency = 16;
+    trims[0] = 0;
+    trims[1] = 0;
+    #(width);
+    pins.core_rst_n = 1;
+    in_reset = 0;
+    tx_clock_from = cycle + 4;
+  endtask
+
+  task automatic await_ack(string what, output bit [31:0] rdata);
+    int waited = 0;
+    do begin
+      @(negedge pins.cfg_clk);
+      waited++;
+      if (waited > cfg_timeout) begin
+        fail($sformatf("%s: no cfg_ack after %0d cfg_clk cycles", what, waited));
+        break;
+      end
+    end while (!pins.cfg_ack);
+    rdata = pins.cfg_rdata;
+  endtask
+
+  // A transfer and a read behind it. A holding host keeps the request for the cycle after the cfg_ack cycle and
+  // then presents the read at once, the other lowers cfg_req for that cycle.
+  task automatic bridge_host(bit hold, bit write, bit [11:0] addr, bit [31:0] wdata, bit [11:0] next_addr,
+                             output bit [31:0] rdata, output bit [31:0] next_rdata, output realtime ack_at);
+    cfg_busy = 1;
+    pins.cfg_req = 1;
+    pins.cfg_write = write;
+    pins.cfg_addr = addr;
+    pins.cfg_wdata = wdata;
+    await_ack($sformatf("register %s of %h", write ? "write" : "read", addr), rdata);
+    ack_at = cfg_edge_at;
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    if (!hold) begin
+      pins.cfg_req = 0;
+      pins.cfg_write = 1'($urandom);
+      pins.cfg_addr = 12'($urandom);
+      pins.cfg_wdata = $urandom;
+    end
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_req = 1;
+    pins.cfg_write = 0;
+    pins.cfg_addr = next_addr;
+    pins.cfg_wdata = $urandom;
+    await_ack($sformatf("register read of %h after the transfer", next_addr), next_rdata);
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_req = 0;
+    pins.cfg_write = 1'($urandom);
+    pins.cfg_addr = 12'($urandom);
+    pins.cfg_wdata = $urandom;
+    cfg_busy = 0;
+  endtask
+
+  // The request goes up just after the second cfg_clk edge from now. $realtime is copied first, because Verilator
+  // takes 2 * $realtime in whole time units.
+  task automatic request_time(output realtime raise);
+    realtime first_edge;
+    @(posedge pins.cfg_clk);
+    first_edge = $realtime;
+    @(posedge pins.cfg_clk);
+    raise = $realtime;
+    raise = 2 * raise - first_edge + cfg_drive;
+  endtask
+
+  typedef struct {
+    bit write;
+    bit hold;
+    realtime at;
+    realtime width;
+  } bridge_case_t;
+
+  bridge_case_t bridge_cases[$];
+  int bridge_redone = 0;
+  int bridge_kept = 0;
+  int bridge_edge_cases = 0;
+
+  function automatic void add_bridge_case(bit write, bit hold, realtime at, realtime width);
+    bridge_case_t one;
+    one.write = write;
+    one.hold = hold;
+    one.at = at;
+    one.width = width;
+    bridge_cases.push_back(one);
+  endfunction
+
+  // With at 0 the reset falls as the request is raised, 1 ns after a cfg_clk edge, and negative values fall before.
+  // A write of SPARE is read back, a read is of CTRL set to 0xF beforehand, and each is followed by a read of ID.
+  task automatic bridge_case(bridge_case_t one);
+    bit [31:0] data = 32'hD;
+    bit [31:0] value;
+    bit [31:0] id;
+    bit [31:0] after = 0;
+    realtime raise;
+    realtime ack_at;
+    realtime ack_from_raise;
+    int acks;
+    int transfers;
+    bit redone;
+    bit kept;
+    string host;
+    string access;
+    string got;
+    string what;
+
+    if (!one.write) reg_write(REG_CTRL, 32'hF);
+    acks = acks_seen;
+    request_time(raise);
+    fork
+      core_reset_pulse(raise + one.at, one.width);
+      begin
+        #(raise - $realtime);
+        bridge_host(one.hold, one.write, one.write ? REG_SPARE : REG_CTRL, data, REG_ID, value, id, ack_at);
+      end
+    join
+    if (one.write) reg_read(REG_SPARE, after);
+    transfers = one.write ? 3 : 2;
+    ack_from_raise = ack_at - raise;
+
+    host = "holding";
+    if (!one.hold) host = "prompt";
+    access = "CTRL read";
+    got = $sformatf("read returned %h", value);
+    if (one.write) begin
+      access = "SPARE written 0xD";
+      got = $sformatf("SPARE reads %h", after);
+    end
+    what = $sformatf("%s host, %s, core reset %.2f ns after the request for %.1f ns, cfg_ack %.2f ns after it", host, access,
+                     one.at, one.width, ack_from_raise);
+    redone = one.write ? (after == data) : (value == 0);
+    kept = one.write ? (after == 0) : (value == 32'hF);
+    if (id != ID_VALUE) fail($sformatf("%s: the read of ID behind it returned %h", what, id));
+    if (acks_seen - acks != transfers) fail($sformatf("%s: %0d cfg_ack pulses for %0d transfers", what, acks_seen - acks, transfers));
+    if (one.at < ack_from_raise - 0.1) begin
+      if (!redone) fail($sformatf("%s: %s, expected the transfer carried out after the reset", what, got));
+    end else if (one.at > ack_from_raise + 0.1) begin
+      if (!kept) fail($sformatf("%s: %s, expected the transfer done before the reset", what, got));
+    end else begin
+      bridge_edge_cases++;
+      if (!redone && !kept) fail($sformatf("%s: %s, neither carried out again after the reset nor done before it", what, got));
+      else if (redone) $display("bridge: %s: reset at the cfg_ack edge, transfer carried out again", what);
+      else $display("bridge: %s: reset at the cfg_ack edge, transfer done before it", what);
+    end
+    if (redone) bridge_redone++;
+    else if (kept) bridge_kept++;
+  endtask
+
+  task automatic run_bridge_reset();
+    realtime nominal;
+    bit [31:0] value;
+    bit [31:0] id;
+    realtime ack_at;
+    realtime raise;
+    realtime fine_end;
+    realtime spans[6] = '{-0.3, -0.15, -0.05, 0.05, 0.15, 0.3};
+
+    core_reset(12, 0.4 * period);
+    @(posedge pins.cfg_clk);
+    #(cfg_drive);
+    pins.cfg_rst_n = 1;
+    wait_cycles(4);
+    port_checks = 1;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+
+    begin_step("bridge: transfer and read of ID without a reset, holding host");
+    request_time(raise);
+    #(raise - $realtime);
+    bridge_host(1, 1, REG_SPARE, 32'h6, REG_ID, value, id, ack_at);
+    nominal = ack_at - raise;
+    if (id != ID_VALUE) fail($sformatf("read of ID behind a held request returned %h", id));
+    reg_expect(REG_SPARE, 32'h6, 32'hFFFF_FFFF, "SPARE written with the request held");
+    $display("bridge: cfg_ack %.2f ns after the request without a reset", nominal);
+
+    // Reset times in ns from the request, finest where the core carries the transfer out. Two cycles of core_clk
+    // is the shortest reset allowed, so no pulse is shorter.
+    fine_end = (nominal + 2.0 > 42.0) ? nominal + 2.0 : 42.0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int i = 0; i < 8; i++) add_bridge_case(write, 1, -6.0 + 3.0 * i, 3.2);
+      for (int i = 0; 18.0 + 0.5 * i <= fine_end; i++) add_bridge_case(write, 1, 18.0 + 0.5 * i, 3.2);
+      for (int i = 0; i < 3; i++) add_bridge_case(write, 1, fine_end + 2.0 + 3.0 * i, 3.2);
+      for (int i = 0; 18.25 + 1.5 * i <= fine_end; i++) add_bridge_case(write, 1, 18.25 + 1.5 * i, 2.0);
+      for (int i = 0; 18.75 + 1.5 * i <= fine_end; i++) add_bridge_case(write, 1, 18.75 + 1.5 * i, 10.0);
+      for (int i = 0; i < 3; i++) add_bridge_case(write, 1, -4.0 + 9.0 * i, 2.0);
+      for (int i = 0; i < 3; i++) add_bridge_case(write, 1, -5.0 + 9.0 * i, 10.0);
+      foreach (spans[i]) add_bridge_case(write, 1, nominal + spans[i], 3.2);
+    end
+    for (int i = 0; 20.3 + 1.0 * i <= fine_end; i++) add_bridge_case(1, 0, 20.3 + 1.0 * i, 3.2);
+
+    begin_step($sformatf("bridge: core reset swept across %0d transfers", bridge_cases.size()));
+    foreach (bridge_cases[i]) bridge_case(bridge_cases[i]);
+    $display("bridge: %0d cases, %0d carried out after the reset, %0d done before it, %0d with the reset at the cfg_ack edge",
+             bridge_cases.size(), bridge_redone, bridge_kept, bridge_edge_cases);
+    if (bridge_redone == 0 || bridge_kept == 0) fail("bridge: the sweep did not reach both sides of the cfg_ack edge");
+  endtask
+
+  // writes displaced by a read
+
+  localparam bit [7:0] SHIFT_REGION = 8'h11;
+  localparam bit [17:0] SHIFT_ROW = 18'h00040;
+  line_t shift_lines[16];
+
+  function automatic burst_item shift_write(int line, bit [14:0] tag);
+    burst_item item = write_item(SHIFT_REGION, SHIFT_ROW, 11'(16 * line), shift_lines[line]);
+    item.cmd.tag = tag;
+    return item;
+  endfunction
+
+  // the lane word of a burst follows from the latency in force when its command is taken
+  task automatic place_command(burst_item item, int command_at, int latency);
+    if (item.read) read_delay = latency - frame;
+    else write_delay = latency - frame;
+    accept_command(item, command_at);
+    do tick(); while (cycle < command_at - 1);
+    if (cycle != command_at - 1) fail($sformatf("bench: command for edge %0d presented after edge %0d", command_at, cycle));
+    raw_commands.push_back(item.cmd);
+  endtask
+
+  function automatic void check_write_record(burst_item item, int write_class);
+    int found = 0;
+    foreach (received_log[k]) begin
+      record_t rec = received_log[k];
+      if (rec[63:62] != 2'b10 || rec[61:47] != item.cmd.tag) continue;
+      found++;
+      if (write_class >= 0 && (rec[46:39] != region_of(item.cmd) || rec[35:28] != line_of(item.cmd) || rec[37:36] != write_class))
+        fail($sformatf("write tag %h: record %s, expected region %h line %h class %0d", item.cmd.tag, record_text(rec),
+                       region_of(item.cmd), line_of(item.cmd), write_class));
+    end
+    if (write_class < 0 && found != 0)
+      fail($sformatf("write tag %h to line %h: %0d write records, expected none", item.cmd.tag, line_of(item.cmd), found));
+    if (write_class >= 0 && found != 1)
+      fail($sformatf("write tag %h to line %h: %0d write records, expected one of class %0d", item.cmd.tag, line_of(item.cmd),
+                     found, write_class));
+  endfunction
+
+  // Write W1 at edge E and read R at E + 1 meet in the slot of W1, so R displaces W1. WR_LATENCY then falls to 4, and
+  // write W2 is taken so that its slot is distance cycles before that of W1. With pair set, write W1b is taken at
+  // E + 2 and R at E + 3 with RD_LATENCY 61, so R displaces both writes, and W3 is taken to overlap the slot of W1b.
+  task automatic displaced_case(int number, int distance, bit pair);
+    bit [14:0] tag = 15'h1000 + 15'(16 * number);
+    int start;
+    int read_latency = pair ? 61 : 63;
+    burst_item first = shift_write(1, tag);
+    burst_item second = null;
+    burst_item read = read_item(SHIFT_REGION, SHIFT_ROW | 18'h1, 11'(16 * number), {random_data(), random_data()});
+    burst_item early = shift_write(2, tag + 15'd2);
+    burst_item late = null;
+    burst_item plain = shift_write(3, tag + 15'd4);
+    burst_item spared = write_item(SHIFT_REGION, SHIFT_ROW, 11'h010, change_device(shift_lines[1], 0));
+    int expected_collisions = (distance == 0) ? 2 : 1;
+
+    if (pair) begin_step($sformatf("displaced: W2 %0d cycles before the slot of W1, both dropped with W1b by one read", distance));
+    else begin_step($sformatf("displaced: W2 %0d cycles before the slot of W1 dropped by a read", distance));
+    read.cmd.tag = tag + 15'd1;
+    spared.cmd.tag = tag + 15'd5;
+    first.dropped = 1;
+    if (distance == 0) early.dropped = 1;
+    if (read_latency != rd_latency) reg_write(REG_RD_LATENCY, read_latency);
+    tick();
+    start = cycle + 4;
+
+    place_command(first, start, 63);
+    if (pair) begin
+      second = shift_write(4, tag + 15'd6);
+      second.dropped = 1;
+      late = shift_write(5, tag + 15'd3);
+      place_command(second, start + 2, 63);
+      place_command(read, start + 3, read_latency);
+    end else begin
+      place_command(read, start + 1, read_latency);
+    end
+    tick();
+    reg_write(REG_WR_LATENCY, 4);
+    if (cycle >= start + 63 - distance - 4 - 1)
+      fail($sformatf("bench: WR_LATENCY written at edge %0d, after W2 should be taken", cycle));
+    place_command(early, start + 63 - distance - 4, 4);
+    if (pair) place_command(late, start + 66 - 4, 4);
+    tick();
+
+    reg_write(REG_WR_LATENCY, 63);
+    write_delay = 63 - frame;
+    if (read_latency != 63) reg_write(REG_RD_LATENCY, 63);
+    read_delay = 63 - frame;
+    issue(plain);
+    issue(spared);
+    drain();
+    if (distance == 0) check_write_record(early, -1);
+    else check_write_record(early, WRITE_SCRUB);
+    if (pair) check_write_record(late, WRITE_SCRUB);
+    check_write_record(plain, WRITE_SCRUB);
+    check_write_record(spared, WRITE_SPARING);
+    check_write_record(first, -1);
+    if (pair) check_write_record(second, -1);
+    reg_expect(REG_EVENTS, expected_collisions, 32'hFFFF_FFFF, "EVENTS.collisions");
+    reg_write(REG_EVENTS, 0);
+  endtask
+
+  task automatic run_displaced();
+    start_block();
+    reg_write(REG_THRESHOLD, 0);
+    set_ctrl(0, 1, 0, 1);
+    set_window(SHIFT_REGION, SHIFT_ROW[17:1]);
+    reg_write(REG_RD_LATENCY, 63);
+    reg_write(REG_WR_LATENCY, 63);
+    read_delay = 63 - frame;
+    write_delay = 63 - frame;
+
+    begin_step("displaced: lines 0 to 15 of row 0x40 filled by clean reads");
+    foreach (shift_lines[line]) begin
+      shift_lines[line] = {random_data(), random_data()};
+      issue(read_item(SHIFT_REGION, SHIFT_ROW, 11'(16 * line), shift_lines[line]));
+    end
+    drain();
+    reg_write(REG_EVENTS, 0);
+
+    for (int distance = 1; distance <= 4; distance++) displaced_case(distance, distance, 0);
+    displaced_case(5, 0, 0);
+    displaced_case(6, 2, 1);
+    displaced_case(7, 1, 1);
+  endtask
 
 endclass
 
