@@ -176,14 +176,13 @@ foreach clock {rx_clk0 rx_clk1 cfg_clk} {
 # lane write pointers
 # The delay from the rx_clk edge at the Gray flop to the first synchroniser
 # stage adds to the start residence, and the read-to-transmit budget leaves
-# 200 ps over its worst case. The pointer path takes 150 ps of that, with
-# setup and uncertainty, and the core_clk skew between that stage and C0 the
-# rest.
+# 200 ps over its worst case. The pointer path takes 120 ps of that with
+# setup, and the 80 ps skew limit of the core_clk tree covers the rest.
 if {$mode eq "func"} {
     foreach lane {0 1} {
         set gray [get_cells u_rx_lane$lane.u_fifo.u_write_sync.d*]
         set first [get_cells u_rx_lane$lane.u_fifo.u_write_sync.stage*]
-        set_max_delay 150 -ignore_clock_latency -from $gray -to $first
+        set_max_delay 120 -ignore_clock_latency -from $gray -to $first
     }
 }
 

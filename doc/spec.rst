@@ -637,9 +637,8 @@ pointer to its value being set up at the first synchroniser stage, plus the
 lateness of the C0 clock against that stage's clock. A larger p moves the
 count later against C0, so it adds to the start residence and to every
 latency after it. The limit leaves p at most 0.2 cycle. The constraints bound
-the pointer path to 150 ps, with setup and the 30 ps uncertainty, and the
-remaining 50 ps hold the core_clk skew between the two flops, which is
-measured on the routed database with p itself.
+the pointer path to 120 ps with setup, and the core_clk tree's skew limit of
+80 ps bounds the rest. p itself is measured on the routed database.
 
 Floorplan
 =========
@@ -789,7 +788,7 @@ the bridge handshake between cfg_clk and core_clk, and the lane reset) is bounde
 by set_max_delay of 1.0 ns with no hold check. A FIFO entry is read at least 1.5
 cycles after it is written, so the bound leaves half a cycle for skew between
 the domains. The Gray pointers' paths to their first synchroniser stage are
-bounded to 150 ps instead, as derived in `Latency budget`_.
+bounded to 120 ps instead, as derived in `Latency budget`_.
 
 The two resets are bounded in the same way in functional mode. In shift mode
 the tester holds them released, and the constraints set them to 1 by case
