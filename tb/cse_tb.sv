@@ -3772,6 +3772,61 @@ class cse_bench;
     reg_write(REG_EVENTS, 0);
   endtask
 
+  // Read R is taken at edge E with RD_LATENCY 63 and write W at E + 61 - write_latency, so the second slot of W is the
+  // cycle before the first slot of R. They meet without overlapping, so both are kept.
+  task automatic adjacent_case(int number, int write_latency);
+    bit [14:0] tag = 15'h1000 + 15'(16 * number);
+    int start;
+    burst_item read = read_item(SHIFT_REGION, SHIFT_ROW | 18'h1, 11'(16 * number), {random_data(), random_data()});
+    burst_item write = shift_write(number, tag);
+
+    begin_step($sformatf("displaced: W with WR_LATENCY %0d ends just before the slot of R, both kept", write_latency));
+    read.cmd.tag = tag + 15'd1;
+    reg_write(REG_WR_LATENCY, write_latency);
+    tick();
+    start = cycle + 4;
+
+    place_command(read, start, 63);
+    place_command(write, start + 61 - write_latency, write_latency);
+    tick();
+    drain();
+
+    reg_write(REG_WR_LATENCY, 63);
+    write_delay = 63 - frame;
+    check_write_record(write, WRITE_SCRUB);
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS.collisions");
+    reg_write(REG_EVENTS, 0);
+  endtask
+
+  // Write W is taken at edge E with WR_LATENCY 63 and kept. WR_LATENCY then falls to lowered while W waits, so the start
+  // of W passes the place where new writes land, and W must still leave with its own entry. W2 follows W directly.
+  task automatic lowered_case(int number, int lowered);
+    bit [14:0] tag = 15'h1000 + 15'(16 * number);
+    int start;
+    burst_item first = shift_write(number, tag);
+    burst_item second = shift_write(number + 1, tag + 15'd2);
+
+    begin_step($sformatf("displaced: W kept after WR_LATENCY falls from 63 to %0d before its slot, then W2 after it", lowered));
+    tick();
+    start = cycle + 4;
+
+    place_command(first, start, 63);
+    tick();
+    reg_write(REG_WR_LATENCY, lowered);
+    if (cycle >= start + 62 - lowered)
+      fail($sformatf("bench: WR_LATENCY written at edge %0d, after the start of W passed the write place", cycle));
+    place_command(second, start + 65 - lowered, lowered);
+    tick();
+    drain();
+
+    reg_write(REG_WR_LATENCY, 63);
+    write_delay = 63 - frame;
+    check_write_record(first, WRITE_SCRUB);
+    check_write_record(second, WRITE_SCRUB);
+    reg_expect(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS.collisions");
+    reg_write(REG_EVENTS, 0);
+  endtask
+
   task automatic run_displaced();
     start_block();
     reg_write(REG_THRESHOLD, 0);
@@ -3794,6 +3849,11 @@ class cse_bench;
     displaced_case(5, 0, 0);
     displaced_case(6, 2, 1);
     displaced_case(7, 1, 1);
+
+    adjacent_case(8, 60);
+    adjacent_case(9, 59);
+    lowered_case(10, 4);
+    lowered_case(12, 5);
   endtask
 
 endclass
