@@ -1260,9 +1260,7 @@ class cse_bench;
     hold_pending = 0;
   endtask
 
-  task automatic core_reset(int low_cycles, realtime release_offset);
-    @(posedge pins.core_clk);
-    #(0.3 * period);
+  task automatic enter_core_reset();
     pins.core_rst_n = 0;
     in_reset = 1;
     lane_mode[0] = LANE_IGNORE;
@@ -1276,11 +1274,21 @@ class cse_bench;
     wr_latency = 16;
     trims[0] = 0;
     trims[1] = 0;
-    wait_cycles(low_cycles);
-    #(release_offset);
+  endtask
+
+  task automatic leave_core_reset();
     pins.core_rst_n = 1;
     in_reset = 0;
     tx_clock_from = cycle + 4;
+  endtask
+
+  task automatic core_reset(int low_cycles, realtime release_offset);
+    @(posedge pins.core_clk);
+    #(0.3 * period);
+    enter_core_reset();
+    wait_cycles(low_cycles);
+    #(release_offset);
+    leave_core_reset();
   endtask
 
   task automatic lanes_search();
@@ -3463,23 +3471,9 @@ class cse_bench;
   // core reset asserted at an absolute time, with the bench state cleared as core_reset does
   task automatic core_reset_pulse(realtime at, realtime width);
     #(at - $realtime);
-    pins.core_rst_n = 0;
-    in_reset = 1;
-    lane_mode[0] = LANE_IGNORE;
-    lane_mode[1] = LANE_IGNORE;
-    lane_offset_known[0] = 0;
-    lane_offset_known[1] = 0;
-    tx_clock_from = 1 << 30;
-    clear_bench_state();
-    model.reset();
-    rd_latency = 16;
-    wr_latency = 16;
-    trims[0] = 0;
-    trims[1] = 0;
+    enter_core_reset();
     #(width);
-    pins.core_rst_n = 1;
-    in_reset = 0;
-    tx_clock_from = cycle + 4;
+    leave_core_reset();
   endtask
 
   task automatic await_ack(string what, output bit [31:0] rdata);
