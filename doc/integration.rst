@@ -581,6 +581,32 @@ eco-paths`` on eco-13). The timing models have the same arcs as release
 constraints' port slacks within 0.00 ps at SS and FF (eco-views-13). The
 allowance for the top's supply drop in `Power`_ holds for release 1.3.
 
+Sources after release 1.3
+=========================
+
+The sources have changed since release 1.3, and no database of them has
+been signed off, so release 1.3 stays the hand-off. The changes at the
+ports are stated in *ROTANEV-CSE interface*:
+
+* A register transfer open when core_rst_n falls is carried out once after
+  the core leaves reset and acknowledged once. A core reset within the setup
+  and hold window of the cfg_clk edge that raises cfg_ack may be seen after
+  that edge, and the transfer is then acknowledged there, having been
+  carried out once before the reset. The bridge never starts a transfer
+  from a request that it has acknowledged, and takes a new request from the
+  third cfg_clk edge after the one that raises cfg_ack. A host that keeps
+  cfg_req for the cycle after the cfg_ack cycle, as the interface allows,
+  needs no change.
+* A write that falls before a write that a read displaced, possible only
+  after WR_LATENCY has been lowered, is kept and checked.
+* The start residence of a lane includes p, the delay of its write pointer
+  into the read side, which the constraints bound. The worst
+  read-to-transmit latency is 8.8 cycles plus p, within 9.
+
+A new layout places every cell anew, so its scan chains, netlists and views
+will differ from release 1.3's, while the outline, pins, keep-outs and power
+grid stay frozen.
+
 Open items
 ==========
 

@@ -953,6 +953,86 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Transmit window, fifth attempt`_
+   * - bench-old
+     - 176b3e8 RTL with the bench of 2e2a4e5
+     - bench: resets and window fail (bridge sweep, displaced writes), 16 of 18 runs pass
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - function-17
+     - 2e2a4e5
+     - bench 18 of 18, mutants 29 of 30 and 18 of 20 (survivors 26, 108, 111), coverage pass
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - function-18
+     - fbf5cb7
+     - bench 18 of 18, mutants 29 of 30 and 19 of 20 (survivors 26, 111), coverage pass
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - cts-17a
+     - 2e2a4e5 sources with the 150 ps pointer bound
+     - clock tree and repair; p 196.4 ps at lane 1 (placement parasitics); stopped in global route in favour of the 120 ps bound
+     - +25.9 (flow view)
+     - 0.0
+     - +7.2
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - place-17
+     - 1367581 (``make final``, empty build folder)
+     - synthesis, 52,240 cells, and placement
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 8,829.5
+     - `Register bridge, displaced writes and pointer bound`_
+   * - cts-17
+     - 1367581
+     - clock tree and repair; pointer path +1.9 ps, p 189.8 ps at lane 1 (placement parasitics)
+     - +1.9 (flow view, pointer path)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - grt-17
+     - 1367581
+     - global route and repair, shift-mode hold repair; core_clk p3_class[0] -12.0 ps, pointer path -0.5 ps (global-route parasitics)
+     - -12.0 (flow view)
+     - -12.4
+     - +10.0
+     - 0
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - route-17
+     - 1367581
+     - detailed route, stopped in its second iteration (5,646 violations after the first); no routed database
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 5,646 (iteration 1)
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
@@ -972,3 +1052,4 @@ A dash marks a figure that the stage does not produce.
 .. _Clock report parasitics: clock_report.rst
 .. _One-shot descriptor ECO: eco_once.rst
 .. _Transmit window, fifth attempt: launch_stage.rst
+.. _Register bridge, displaced writes and pointer bound: bridge_repair.rst

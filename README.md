@@ -22,8 +22,13 @@ macros, the clock root buffers, and the lane pins on the west edge.
 
 ## Status
 
-The design is not signed off. Its only failing item is the transmit
-window, which has missed in five attempts (see Open items). One `make signoff` from a
+The design is not signed off. Release 1.3 (tag `v1.3`) is the current
+hand-off, described below. Since then the sources have changed, and no
+database of the new sources has been signed off yet (see Sources after
+release 1.3).
+
+Release 1.2's design fails only the transmit window, which has missed in
+five attempts (see Open items). One `make signoff` from a
 clean checkout of commit e245f65 (runs synth-9 to final-9, sign-off run
 signoff-9, 2 h 20 min, peak 25.5 GB) ends SIGNOFF OPEN: every check passes
 except the transmit window's slack items, each under its row in
@@ -39,18 +44,14 @@ same figures, apart from the mutant count (see Open items).
 The figures below come from final-9 and signoff-9, and every run is listed
 with its commit in `runs/runs.rst`.
 
-One change has been asked for since release 1.2, as an ECO on its
-database: one-shot fault descriptors (DESC_STAGE0 bit 26, `once`). The
-frozen RTL, model, bench and flow stay as released, and `make signoff`
-still rebuilds release 1.2's database: a clean run of commit 2408d39
-(final-10) wrote final-9's DEF, netlist and SPEF, and its sign-off
-(signoff-10) read signoff-9's figures. The change is a patch
-(`eco/once.patch`) that make applies to a copy, and a script (`eco/once.tcl`,
-planned by `eco/cones.py`) on the routed release database, with its own
-sign-off configuration `signoff/cse_eco.toml`. The patched copy passes the
-bench, 30 of 30 and 20 of 20 mutants and 98.0% of lines and 95.8% of
-branches (`make eco-function`, which CI runs on every landing). `make
-signoff` applies the ECO and signs it off beside the release.
+Release 1.3 added one-shot fault descriptors (DESC_STAGE0 bit 26, `once`)
+as an ECO on release 1.2's database. At commit c469680 the RTL, model and
+bench are release 1.2's, the change is a patch (`eco/once.patch`) that make
+applies to a copy, with a script (`eco/once.tcl`, planned by `eco/cones.py`)
+on the routed release database and its own sign-off configuration
+`signoff/cse_eco.toml`, and `make signoff` rebuilds release 1.2's database,
+applies the ECO and signs off both. These files and `eco.mk` stay in the
+tree, outside the build and CI, and run at that commit.
 
 The ECO's latest run, eco-12 (commit 614432b on final-10), added 272 cells
 and buffered the 37 release nets that took three or more new loads or one
@@ -62,9 +63,7 @@ release) among them, except the transmit window's items, as in the
 release, and the ECO's own goal of at most 600 rerouted nets (1,140: the
 router's repair iterations moved about 575 release nets beside the new
 wires). Thirteen met slack items read 0.004 to 0.41 ps worse than in the
-release, functional hold at FF the most (+6.1 ps against +6.5 ps). The own
-checks pass on it. Runs eco-10 and eco-11 had missed core setup through
-new loads on release nets, which the buffers now take.
+release, functional hold at FF the most (+6.1 ps against +6.5 ps).
 
 Release 1.3 (tag `v1.3`, `doc/release-1.3.rst`) hands off eco-13: one
 `make signoff` from a clean checkout of commit e6e47fb (3 h 11 min, peak
@@ -74,7 +73,9 @@ release 1.2's), applied the ECO (eco-13, the DEF and netlist of eco-12) and
 signed it off: SIGNOFF OPEN, 27 checks passed, open only on the transmit
 window and the goal of rerouted nets, its record equal to eco-12's. The own
 checks pass on both databases, and `make eco-views` passed its check
-(eco-views-13). What changes for the top is in the integration notes.
+(eco-views-13). What changes for the top is in the integration notes. The
+table gives release 1.2's figures (final-9 and signoff-9), which release 1.3
+keeps except where the integration notes say otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -110,13 +111,44 @@ shift-mode hold of the read-lane inputs, and cut the hold cells from 5,892 to
 1,251. At each release the pending rows and this table take the figures of
 the release run.
 
+## Sources after release 1.3
+
+The RTL, model and bench now carry the one-shot descriptors in the sources
+(commit 176b3e8), and three repairs (commits 2e2a4e5 and 1367581,
+`runs/bridge_repair.rst`):
+
+- A register transfer open when core_rst_n falls is carried out once after
+  the core leaves reset and acknowledged once, and the bridge never starts
+  a transfer from a request that it has acknowledged. Release 1.3
+  acknowledged such a transfer on its answer from before the reset and could
+  start a transfer that nobody presented.
+- A write that falls before a write that a read displaced is kept and
+  checked. Release 1.3 dropped it and counted it as a collision.
+- The constraints bound the lane write pointers' path to their first
+  synchroniser stage to 120 ps, which with the core_clk tree's skew limit
+  of 80 ps keeps the pointer delay p, which adds to the read-to-transmit
+  latency, within the 0.2 cycle that the nine-cycle budget leaves (`make
+  pointer-delay` measures it).
+
+The bench shows both faults on the RTL of release 1.3 (run bench-old: the
+resets and window runs fail) and passes on the mended RTL with mutants and
+coverage (function-18). `make ci` and `make signoff` now build these
+sources; `make signoff` no longer applies an ECO. Their first layout,
+final-17 (`make final` on the sources of 1367581), reached global route
+with no overflow (grt-17: core_clk setup -12.0 ps at p3_class[0], the
+pointer path 0.5 ps over its 120 ps bound with p at 191.4 ps of its 200 ps,
+transmit setup -4.1 ps at SS, with global-route parasitics). It was stopped
+in detailed routing, in its second iteration, and has no routed database
+yet. No sign-off has run on it, so it is not a release.
+
 ## RTL freeze
 
 The RTL was frozen at commit a3d5cf3. One change followed, for a failing
 sign-off report: the rising-edge process of the transmit lane is kept
 (commit 764e465), because synthesis merged the forwarded clock's rising flop
 with its helper and the merged flop launched tx_clk in the failing window
-paths. The frozen outline is:
+paths. The sources after release 1.3 change the RTL again (see above). The
+outline stays frozen:
 
 | Outline | Width (um) | Height (um) | Area (um²) |
 |---|---|---|---|
@@ -138,8 +170,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 
 - `signoff run signoff/cse.toml --only lock,design,bench,mutants,coverage`, the
   bench on the RTL, the mutant check and coverage;
-- `make eco-function`, the same three checks with `signoff/cse_eco.toml` on
-  the copy that `eco/once.patch` makes of the frozen RTL, model and bench;
 - `make flow-ci`, which synthesises, floorplans and places the block from a
   clean build (failing on an unconstrained endpoint, a constraint that matches
   nothing, an illegal macro or an unconnected supply), checks the placed design
@@ -151,7 +181,10 @@ Other targets: `make bench`, `make mutants`, `make coverage`, `make place`,
 simulation, four-state reset simulation and cell report), `make checks-bad`
 (each own check, the bench's lane start count, the hold report, the floorplan
 check, the clock report and the transmit breakdown shown rejecting a broken
-input), and `make cts route final eco` for the back end. `make tx-breakdown`
+input), and `make cts route final eco` for the back end. `make pointer-delay`
+reports p, the delay of each lane's write pointer into its first synchroniser
+stage plus the lateness of the C0 clock against that stage, on the final
+database at SS (`runs/pointer_delay.txt`). `make tx-breakdown`
 writes the arc-by-arc breakdown of every transmit pin on the final database
 (`runs/tx_breakdown.txt`). `make launch-trial` applies `trials/launch_stage.patch`
 (and `trials/launch_groups.patch` with `LAUNCH_TRIAL=2`) to a copy in
@@ -165,13 +198,9 @@ cells by the window that their arcs leave (`scripts/launch_cells.py`).
 the final database: the scan shift simulation with its capture comparison,
 the cell report (SLVT share and utilisation), the four-state reset
 simulation, the clock report (insertion and skew at SS and FF), the lane
-table (`runs/lane_pins.rst`), the hold report (hold cells by mode and path
-class) and the floorplan picture (`runs/floorplan.png`). Beside these it
-applies the one-shot ECO to that database (`eco-flow`), runs `signoff run
-signoff/cse_eco.toml` on the ECO's database, proves the ECO's netlist
-against the patched copy (`eco-check`), and runs the scan shift simulation,
-the cell report, the reset simulation with the patch's RTL part and the hold
-report on the ECO's database (`eco-checks`). `make views` writes
+table (`runs/lane_pins.rst`), the pointer delay, the hold report (hold cells
+by mode and path class) and the floorplan picture (`runs/floorplan.png`).
+`make views` writes
 the hand-off views of the final database into `build/views/` (GDS, a timing
 and simulation netlist without physical-only cells and an LVS netlist with
 them, SPEF for SS and FF, SDC for func and shift that read without the
@@ -184,20 +213,8 @@ kind.
 run at eight threads and detailed routing peaks near 26 GB. `build/` holds
 every result and is rebuilt from the committed files.
 
-The one-shot ECO has its own targets in `eco.mk`: `eco-patch` writes the
-patched copy to `build/eco/src` (and `eco-patch-bad` shows a stale hunk
-refused), `eco-synth` synthesises it for comparison, `eco-flow` applies
-the ECO to `build/flow/6_final.odb` in `build/eco/flow`, `eco-check` proves
-the planned next states (`eco-check-bad` shows it refusing the release
-netlist), and `eco-signoff` and `eco-checks` run the sign-off command and
-the own checks on the ECO's database. `eco-paths` reports the worst setup
-and hold paths through the ECO's cells at SS and FF in each mode
-(`eco-paths-bad` shows it refusing the release database), and `eco-views`
-writes and checks the hand-off views of the ECO's database in
-`build/eco/views/` by the release's rules. The ECO's detailed route runs at
-eight threads and waits for 30 GB of free memory; a pin that the router
-finds without an access point (DRT-1231) has its net routed again in a next
-attempt, at most four.
+The targets of the one-shot ECO of release 1.3 are in `eco.mk`, which the
+Makefile no longer includes. They run at commit c469680.
 
 The repair stage (`make eco`) repairs the routed database and routes it again in
 full from its guides (about as long as the main detailed route). It routed
@@ -213,19 +230,23 @@ does not apply it, since the closing run left nothing that it repairs.
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | Tcl flow library, and the block's setup, floorplan, power grid, transmit lane and clock files in flow/cse/ |
-| scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, lane table, transmit breakdown, launch cell study, hold report, view check, layout pictures |
-| signoff/ | sign-off configurations of the release and of the ECO, and the specification's locked limits |
+| scripts/ | floorplan check, scan shift simulation, reset simulation, cell report, clock report, lane table, transmit breakdown, pointer delay, launch cell study, hold report, view check, layout pictures |
+| signoff/ | sign-off configuration, the ECO configuration of release 1.3 (run at c469680), and the specification's locked limits |
 | doc/ | specification, interface, design review, integration notes and release notes |
 | runs/ | run table, run records, layout picture and report excerpts |
-| eco/ | the one-shot descriptor ECO: patch to the frozen RTL, model and bench, its design file, planner and script |
+| eco/ | the one-shot descriptor ECO of release 1.3: patch to that release's RTL, model and bench, its design file, planner and script, run at c469680 with `eco.mk` |
 | trials/ | patches tried on a copy of the release sources, with the trial that `make launch-trial` runs |
 | tests/cases/ | broken inputs that show each project check failing |
 
 ## Open items
 
-The first item below stands in `signoff/pending` with its figures, and so
-do the open items of the ECO's configuration. The mutant item fails no
-check and has no pending row.
+The first item below stands in `signoff/pending` with its figures. The
+mutant items fail no check and have no pending row.
+
+- The sources after release 1.3: their layout final-17 has no
+  sign-off yet (stopped in detailed routing; at global route core_clk setup
+  was -12.0 ps and the pointer path 0.5 ps over its bound). `make signoff` from this commit builds it
+  again and signs it off.
 
 - The transmit window (signoff-9: setup -8.0 ps at SS, -3.8 ps at TT, -2.5 ps
   at FF; hold -14.5 ps at SS). Five attempts are recorded. The fifth
@@ -240,24 +261,42 @@ check and has no pending row.
   uncertainty. The change is kept as a trial patch
   (`trials/launch_stage.patch`) and is not part of the release sources.
 
-- Mutant 27 of the default draw changes no output. The sign-off command
+- Release 1.3's draw: mutant 27 changes no output. The sign-off command
   proves that under its own limit of 20 s of processor time for each proof,
   which `patience` does not raise, and this proof takes 14 to 17 s. On a
   busy machine the proof is cut off, and the mutant then counts as a
-  survivor, as in signoff-9 (29 of 30 against the bar of 26). The verdict on
-  this mutant therefore depends on the load, and nothing in the bench or the
-  configuration can change that (`runs/bench.rst`).
+  survivor, as in signoff-9 (29 of 30 against the bar of 26)
+  (`runs/bench.rst`).
 
-- The one-shot ECO of release 1.3 is not signed off. eco-13, as eco-12,
-  leaves open, beside the transmit window as in the release, the
-  ECO's own goal of at most 600 rerouted nets (1,140; the router's repair
-  iterations move release nets beside the new wires whatever their wire
-  type; attempt 1 to hold them, eco-14, did not converge), and its own aim
-  that no sign-off item read worse than in the release (thirteen met items
-  0.004 to 0.41 ps worse). Both stand in `signoff/pending`
-  (`runs/eco_once.rst`).
+- The draw of the current sources (function-18, 29 of 30 and 19 of 20) has
+  two survivors, and both change no reachable output
+  (`runs/bridge_repair.rst`): a stuck bit on one unrolled copy of the write
+  span's upper bound (j = 47), whose comparison never changes for any write
+  place from 2 to 61, and a capture of cfg_write into the bridge's
+  hold_write in every idle cycle, which is read only while a request is up.
+  The sign-off command's proof did not decide either. Both were reasoned
+  and not proved, and the first was also simulated with the fault on every
+  copy, which the bench catches.
+
+- The mutant simulation does not see the falling edge of a synchroniser's
+  asynchronous clear once a mutant site sits on it, which made the run with
+  no mutant on fail. cse_reset_sync is therefore simulated as written and
+  carries no mutant (`[[mutants.keep]]` in `signoff/cse.toml`).
+
+- The one-shot ECO of release 1.3 is left open on its own goal of at most
+  600 rerouted nets (1,140 in eco-13; attempt 1 to hold the other nets,
+  eco-14, did not converge) and its own aim that no item read worse than in
+  release 1.2 (thirteen met items 0.004 to 0.41 ps worse), in
+  `runs/eco_once.rst`. Their pending rows apply to `signoff/cse_eco.toml`
+  at commit c469680, and the current pending list no longer holds them.
 
 Noticed and not yet acted on:
+
+- The current RTL fills 53.72% of the frozen core at synthesis, above the
+  53% for which the outline was set at RTL freeze. The floorplan check holds
+  the frozen outline with a ceiling of 55% for that figure.
+- In the bench, two steps of the one-shot run repeat the same shape of code
+  (reads to one row at consecutive edges, first kept and first dropped).
 
 - The DRC deck samples 59 of 294 windows, and the kit has no LVS deck, so lvs
   traces metal only. The macros are LEF black boxes, and their power is the
