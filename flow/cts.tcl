@@ -104,6 +104,96 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
 
+# leaf sinks across a macro or far from their leaf
+# The router gives leaf nets the signal layers, so a leaf net with sinks on
+# both sides of an SRAM goes round it, and such a detour raised the slew at
+# its clock pins to about 120 ps. The builder's leaves of the macro tree,
+# which drive the clock gates, also reached a gate 107 um away. Each sink
+# that a macro separates from its leaf buffer, or that lies further from it
+# than the cluster diameter, moves to the nearest leaf buffer of the same
+# tree that no macro separates from it. Leaves of one tree end at the same
+# level, so the move changes little of the sink's latency.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# two points on either side of a macro, both within its rows or its columns
+proc across_macro {ax ay bx by} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {(($ax < $x0 && $bx > $x1) || ($bx < $x0 && $ax > $x1))
+            && $ay > $y0 && $ay < $y1 && $by > $y0 && $by < $y1} {
+            return 1
+        }
+        if {(($ay < $y0 && $by > $y1) || ($by < $y0 && $ay > $y1))
+            && $ax > $x0 && $ax < $x1 && $bx > $x0 && $bx < $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc manhattan {ax ay bx by} {
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set leaf_trees [dict create regs {} macros {}]
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_core_clk(_regs)?$} [$inst getName] -> regs]} {
+        dict lappend leaf_trees [expr {$regs eq "" ? "macros" : "regs"}] [$inst findITerm Y]
+    }
+}
+if {![llength [dict get $leaf_trees regs]] || ![llength [dict get $leaf_trees macros]]} {
+    stop "no leaf buffers found on one of the core_clk trees"
+}
+set far_limit [expr {$clock_cluster_diameter * $dbu}]
+set moved 0
+dict for {tree leaf_outputs} $leaf_trees {
+    foreach output $leaf_outputs {
+        lassign [$output getAvgXY] found x y
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            set across [across_macro $x $y $sink_x $sink_y]
+            set distance [manhattan $x $y $sink_x $sink_y]
+            if {!$across && $distance <= $far_limit} {
+                continue
+            }
+            set best ""
+            foreach other $leaf_outputs {
+                lassign [$other getAvgXY] found other_x other_y
+                if {$other eq $output || [across_macro $other_x $other_y $sink_x $sink_y]} {
+                    continue
+                }
+                set other_distance [manhattan $other_x $other_y $sink_x $sink_y]
+                if {$best eq "" || $other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq "" || (!$across && $best_distance >= $distance)} {
+                if {$across} {
+                    stop "no leaf buffer on the side of [[$iterm getInst] getName]"
+                }
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [$best getNet]
+            puts [format "leaf sink %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                [[$output getInst] getName] [expr {double($distance) / $dbu}] \
+                [[$best getInst] getName] [expr {double($best_distance) / $dbu}]]
+            incr moved
+        }
+    }
+}
+puts "leaf sinks moved: $moved"
+
 # macros on the register tree
 # Each macro gets a buffer of its own at its clock pins, fed two levels
 # above the nearest leaf, since its clock pins load the buffer far more
@@ -161,6 +251,27 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
+
+# write pointer crossing
+# The Gray flops of each lane's write pointer and the first synchroniser
+# stage behind them are SLVT. The constraints bound the path between them to
+# 120 ps with setup, and synthesis leaves LVT x1 flops there (78.7 ps from
+# clock to QN and 29.5 ps of setup at SS), half a picosecond over the bound
+# at global route. Repair does not swap sequential cells.
+foreach lane {0 1} {
+    set crossing [get_cells "u_rx_lane$lane.u_fifo.u_write_sync.d* u_rx_lane$lane.u_fifo.u_write_sync.stage*"]
+    if {[llength $crossing] != 6} {
+        stop "lane $lane: [llength $crossing] pointer crossing flops, not 6"
+    }
+    foreach cell $crossing {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regsub {_L$} $master {_SL} fast]} {
+            stop "[$inst getName]: $master is not an LVT cell"
+        }
+        $inst swapMaster [$db findMaster $fast]
+    }
+}
 
 # constraints on the built tree
 # Port budgets follow the tree, so the constraints are read again.

@@ -60,19 +60,24 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
     estimate_parasitics -global_routing
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 
     # Timing repair upsizes loads after the nets were repaired, which left
-    # flop outputs over the slew limit at sign-off, so the nets are repaired again.
-    repair_nets
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report.congestion_timing.rpt
+    # flop outputs over the slew limit at sign-off, so the nets are repaired
+    # again after it. Those buffers, the hold buffers and the wires rerouted
+    # around them can cost setup in turn, so timing and nets are repaired in
+    # two rounds.
+    foreach round {1 2} {
+        repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
+        repair_nets
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report.congestion_timing_$round.rpt
+        estimate_parasitics -global_routing
+    }
     if {[catch {check_placement -verbose} message]} {
         stop "placement is not legal after repair: $message"
     }
     global_connect
-    estimate_parasitics -global_routing
 
     # ASAP7 has no antenna rules, so this finds nothing unless the kit changes.
     repair_antennas -iterations 3
