@@ -172,3 +172,63 @@ views and the gate-level and equivalence checks of the new netlist. The
 bench, mutants and coverage ran on the RTL (function-18), and the pointer
 delay on the clock tree and global route databases only.
 
+
+Second layout run
+=================
+
+Commit 807269f changed the flow after placement, for the two misses of
+grt-17 and for a third fault that its first attempt found. The synthesis and
+placement databases of final-17 were kept, since their inputs are unchanged
+by content, and the flow ran again from the clock tree at eight threads.
+
+- The three Gray flops of each lane's write pointer and the first
+  synchroniser stage behind them become SLVT after the tree. Repair swaps
+  no sequential cell, so the LVT x1 flops of synthesis stayed.
+- Timing and nets are repaired in two rounds at global route. In grt-17 the
+  predictor path met after the setup repair and lost up to 39 ps to the
+  hold buffers, the slew repair and the wires rerouted around them, with
+  nothing after them to repair setup again.
+- Leaf clock sinks stay on their own side of the SRAMs (below).
+
+The first attempt (cts-18a and grt-18a) had the first two changes. Its
+pointer path met with +24.5 ps at global route, and a second repair round
+took p3_class[0] from +3.2 to +24.5 ps. But hold repair stopped at -22.9 ps
+on the scan input of u_predictor.g_slice[1].u_slice.p2_error_s0[0], with
+four buffers in place of the 376 of grt-17, and nine clock pins read 118 to
+123 ps of slew at SS. The capture flop's leaf,
+clkbuf_leaf_273_core_clk_regs, drove 20 flops on both sides of
+u_mark_table.u_rf_even. The router gives leaf clock nets the signal layers,
+and its guides for that net ran on M1 to M3 round the macro's south end,
+down to y = 7.4 um, for a leaf buffer 15 um from its sinks: 40 ps of wire
+delay and 121 ps of slew at the flop. The same tree with placement
+estimates had no clock pin over 60 ps except one clock gate, which the
+macro tree fed from a leaf 107 um away. Four leaf nets of the register tree
+had sinks across an SRAM in cts-18a. cts-17 built its tree from the same
+placement with the same script, and grt-17's hold repair ended at +10.0 ps,
+so its router did not take such a detour on a net with a hold path.
+
+The clock tree stage now moves each leaf sink that an SRAM separates from
+its leaf buffer, or that lies further from it than the 40 um cluster
+diameter, to the nearest leaf of the same tree on its side. cts-18 moved 21
+sinks (20 flops of four register leaves, 2.8 to 7.4 um from their new
+leaf, and the fault injector's clock gate of descriptor 2, now 3.5 um from
+its leaf).
+
+.. table:: Stage figures of run 18 (SS, flow view)
+
+   =========  ==========================================  =================
+   Stage      Worst setup                                 Worst hold
+   =========  ==========================================  =================
+   cts-18a    +24.2 ps core_clk; pointer path +25.8 ps    +7.4 ps
+   grt-18a    +24.5 ps, pointer path; core_clk above it   -22.9 ps (scan
+                                                          input, leaf detour)
+   cts-18     +24.2 ps core_clk; pointer path +25.8 ps    +7.4 ps
+   grt-18     +21.0 ps, core_clk p3_class[0]; pointer     +10.0 ps
+              path +24.5 ps
+   =========  ==========================================  =================
+
+grt-18 has no overflow. With global-route parasitics p is 143.4 ps on lane
+0 and 167.9 ps on lane 1 (data and setup 95.5 and 95.3 ps, skew 48.0 and
+72.5 ps), a worst case of 8.968 cycles, and two clock pins read 60.5 and
+60.7 ps of slew at SS, against 60 ps at TT. The setup figure is 6 ps under
+the 27 ps margin that the flow keeps for the step to extracted parasitics.

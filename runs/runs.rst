@@ -1033,6 +1033,46 @@ A dash marks a figure that the stage does not produce.
      - 5,646 (iteration 1)
      - `-`
      - `Register bridge, displaced writes and pointer bound`_
+   * - cts-18a
+     - 807269f flow without the leaf moves, on place-17
+     - clock tree, SLVT pointer crossing flops, repair
+     - +24.2 (flow view)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - grt-18a
+     - 807269f flow without the leaf moves
+     - global route, two repair rounds; hold repair stopped on a clock leaf routed round an SRAM (121 ps clock-pin slew); stopped before detailed route
+     - +24.5 (flow view)
+     - 0.0
+     - -22.9
+     - 0
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - cts-18
+     - 807269f, on place-17
+     - clock tree, 21 leaf sinks moved to their side of the SRAMs, SLVT pointer crossing flops, repair; pointer path +25.8 ps
+     - +24.2 (flow view)
+     - 0.0
+     - +7.4
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - grt-18
+     - 807269f
+     - global route, two repair rounds, shift-mode hold repair; core_clk p3_class[0] +21.0 ps, pointer path +24.5 ps, p 167.9 ps at lane 1 (global-route parasitics)
+     - +21.0 (flow view)
+     - 0.0
+     - +10.0
+     - 0
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
