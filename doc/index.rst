@@ -26,3 +26,4 @@ one half-burst of 320 bits per core cycle and never stalls.
    release-1.1
    release-1.2
    release-1.3
+   release-1.4

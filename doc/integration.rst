@@ -8,16 +8,14 @@ a hard macro with its lane and command pins on the west edge, facing the PHY,
 and its register, record, clock, reset and test pins on the north edge. The
 ports and registers are specified in *ROTANEV-CSE interface* and the design in
 *ROTANEV-CSE specification*. The block is not signed off yet, and the items
-still open are listed in `Open items`_. Release 1.3 is release 1.2's
-database with one change made as an ECO, one-shot fault descriptors; what it
-changes for the top is in `Release 1.3: one-shot descriptors`_, and every
-other section holds for both releases. Figures below name the run that made
-them (eco-13 is the routed database of release 1.3 and eco-views-13 its
-hand-off views, final-12 the database of release 1.2 that the same run
-rebuilt, final-9 the database of release 1.2 as first handed off, signoff-9
-the sign-off run on it and views-9 its hand-off views, final-7 the database
-of release 1.1 and signoff-7 its sign-off run, final-5 the database of
-release 1.0, final-3 and signoff-1 the first full pass).
+still open are listed in `Open items`_. Release 1.4 is a new layout of the
+RTL with the one-shot descriptors of release 1.3 in its sources and three
+repairs; what it changes for the top is in `Release 1.4: new layout`_.
+Figures below name the run that made them: final-18 is the routed database
+of release 1.4, signoff-18 the sign-off run on it and views-18 its hand-off
+views. eco-13 is the database of release 1.3, final-9 and signoff-9 are
+release 1.2's database and its sign-off run, and views-9 its views; a
+figure of those runs is kept where release 1.4 has none of its own.
 
 Placement
 =========
@@ -131,14 +129,14 @@ master and edges 1, 2 and 3, as in the block's constraints.
    ==========================================  ==============  ==============  =========
    Figure                                      SS              FF              Run
    ==========================================  ==============  ==============  =========
-   core_clk, mean at the port registers        281.6           187.2           signoff-9
-   rx_clk0, mean at the port registers         123.7           75.9            signoff-9
-   rx_clk1, mean at the port registers         118.0           72.9            signoff-9
-   cfg_clk, mean at the port registers         82.1            53.5            signoff-9
-   core_clk insertion over all sinks           250.5 to 309.9  162.0 to 212.7  final-9
-   core_clk skew                               59.4            50.7            final-9
-   rx_clk0 insertion, latest sink              138.4           86.5            final-9
-   rx_clk1 insertion, latest sink              132.2           83.7            final-9
+   core_clk, mean at the port registers        277.6           184.6           signoff-18
+   rx_clk0, mean at the port registers         121.2           74.5            signoff-18
+   rx_clk1, mean at the port registers         115.4           70.5            signoff-18
+   cfg_clk, mean at the port registers         84.1            56.8            signoff-18
+   core_clk insertion over all sinks           250.7 to 335.5  164.1 to 228.7  final-18
+   core_clk skew                               84.8            64.6            final-18
+   rx_clk0 insertion, latest sink              138.4           88.9            final-18
+   rx_clk1 insertion, latest sink              130.4           82.1            final-18
    ==========================================  ==============  ==============  =========
 
 The budgets of the command, record and register ports count from
@@ -196,19 +194,20 @@ pin delays the clock against its data in the same way.
    Figure                                    SS                       FF
    ========================================  =======================  =======================
    rx_dataL valid around each rx_clkL edge   ±170 (obligation)        ±170 (obligation)
-   read-lane margin beyond it, setup, hold   73.7, 62.9               116.8, 97.9
+   read-lane margin beyond it, setup, hold   68.4, 57.8               114.0, 95.0
    tx_dataL against its tx_clkL edge         ±40 (specification)      ±40 (specification)
-   transmit, with 5% derate                  46.5 before, 18.0 after  23.3 before, 12.5 after
-   transmit, without derate                  32.7 before, 3.8 after   15.4 before, 4.2 after
+   transmit slack with 5% derate, setup      -4.3                     +0.4
+   transmit slack with 5% derate, hold       -17.8                    +6.5
+   transmit data - clock, without derate     -35.8 to -0.1            -17.4 to +1.1
    ========================================  =======================  =======================
 
 The read margins and the transmit figures without derate come from the lane
-table on final-9. The derated transmit figures are the worst setup and hold
-slacks of signoff-9 turned into arrival times. With 30 ps of setup and 8 ps of
-hold uncertainty, the constraints allow a data pin from 32 ps before to 10 ps
-after its clock. The transmit window is therefore missed by 8.0 ps (setup) and
-14.5 ps (hold) at SS and by 2.5 ps (setup) at FF. Until the window closes, the
-top times the PHY's transmit receivers with the derated spread above.
+table on final-18. The derated transmit figures are the worst setup and hold
+slacks of signoff-18. With 30 ps of setup and 8 ps of hold uncertainty, the
+constraints allow a data pin from 32 ps before to 10 ps after its clock. The
+transmit window is therefore missed by 4.3 ps (setup) and 17.8 ps (hold) at
+SS, and by 0.4 ps and 1.8 ps at TT. Until the window closes, the top times
+the PHY's transmit receivers with the derated figures above.
 
 The transmit figures above hold only with the load of the constraints (5 fF)
 on each pin. Because tx_clkL is driven by a BUFx2 and each data pin by a
@@ -472,19 +471,19 @@ Falling-edge flops lead their chain. The scan flops have only a QN output and a
 chain inverts its data once per flop. scan_out is scan_in delayed by the chain
 length, and inverted when that length is odd.
 
-.. table:: Scan chains (final-9)
+.. table:: Scan chains (final-18, scan shift check)
 
    ==========================  ========  =====  ===============  ============
    Chains                      Clock     Flops  Falling at head  scan_out
    ==========================  ========  =====  ===============  ============
    0, 1                        rx_clk0   723    41, 42           inverted
    2, 3                        rx_clk1   723    41, 42           inverted
-   4                           cfg_clk   87     0                inverted
-   5, 6, 8, 9, 11, 12, 14      core_clk  839    14 or 15         inverted
-   7, 10, 13, 15               core_clk  840    15               not inverted
+   4                           cfg_clk   90     0                not inverted
+   5, 7, 10, 13                core_clk  867    14 or 15         inverted
+   6, 8, 9, 11, 12, 14, 15     core_clk  868    14 or 15         not inverted
    ==========================  ========  =====  ===============  ============
 
-The 16 chains hold 12,212 flops. Each chain takes its flops clock gate by
+The 16 chains hold 12,526 flops. Each chain takes its flops clock gate by
 clock gate, so that shift paths rarely cross from one gated branch to
 another. The 162 falling flops of core_clk, among them the falling launch
 flops of both transmit lanes, are spread over chains 5 to 15. Each read-lane
@@ -495,9 +494,9 @@ test_mode makes each reset synchroniser pass its reset input straight
 through, and the tester holds both resets high so that the chains keep their
 contents. Chains 0 to 3 shift on rx_clk0 and rx_clk1, which come from the PHY
 in operation, and the top must drive those pins from the tester in shift
-mode. Shift mode has 642.5 ps of setup slack at SS, and its worst hold
-slack is 4.4 ps at FF, on a read-lane input that the tester drives in shift
-mode (signoff-9).
+mode. Shift mode has 612.7 ps of setup slack at SS, and its worst hold
+slack is 2.0 ps at FF, on a read-lane input that the tester drives in shift
+mode (signoff-18).
 
 Release 1.3: one-shot descriptors
 =================================
@@ -581,12 +580,12 @@ eco-paths`` on eco-13). The timing models have the same arcs as release
 constraints' port slacks within 0.00 ps at SS and FF (eco-views-13). The
 allowance for the top's supply drop in `Power`_ holds for release 1.3.
 
-Sources after release 1.3
-=========================
+Release 1.4: new layout
+=======================
 
-The sources have changed since release 1.3, and no database of them has
-been signed off, so release 1.3 stays the hand-off. The changes at the
-ports are stated in *ROTANEV-CSE interface*:
+Release 1.4 is a new layout (final-18) of the RTL, which now carries the
+one-shot descriptors of release 1.3 in its sources, with three repairs.
+The changes at the ports are stated in *ROTANEV-CSE interface*:
 
 * A register transfer open when core_rst_n falls is carried out once after
   the core leaves reset and acknowledged once. A core reset within the setup
@@ -602,16 +601,51 @@ ports are stated in *ROTANEV-CSE interface*:
 * The start residence of a lane includes p, the delay of its write pointer
   into the read side, which the constraints bound. The worst
   read-to-transmit latency is 8.8 cycles plus p, within 9.
+* One-shot descriptors behave at the ports as in release 1.3 (`Release
+  1.3: one-shot descriptors`_).
 
-A new layout places every cell anew, so its scan chains, netlists and views
-will differ from release 1.3's, while the outline, pins, keep-outs and power
-grid stay frozen.
+These stay as in releases 1.2 and 1.3: the outline, every pin with its
+layer, place and order, the keep-outs, the power grid, the clock roots, the
+resets, the lanes and the constraints of both modes at the ports. A top
+built for release 1.3 takes release 1.4 without a floorplan change.
+
+Every cell is placed anew, so the netlists, the scan chains (see `Scan`_)
+and every view change, and the top reads them again. The final database holds 55,910 standard cells, 4,778 taps and the 11 macros (cell report on final-18).
+
+.. table:: Release 1.3 (eco-13) against release 1.4 (signoff-18 on final-18)
+
+   ===============================  ====================  ====================
+   Figure                           Release 1.3           Release 1.4
+   ===============================  ====================  ====================
+   setup, func, SS (core)           +1.6 ps               +6.3 ps
+   transmit setup, SS / TT / FF     -8.0 / -3.8 / -2.5    -4.3 / -0.4 / +0.4
+   transmit hold, SS / TT / FF      -14.5 / met / met     -17.8 / -1.8 / +6.5
+   hold, func, SS / TT / FF         +29.7 / +15.2 / +6.1  +27.5 / +15.9 / +2.7
+   setup, shift, SS                 +642.4 ps             +612.7 ps
+   hold, shift, SS / TT / FF        +20.9 / +13.6 / +4.4  +16.4 / +9.5 / +2.0
+   core_clk latency / skew          282.3 / 71.5 ps       277.6 / 77.5 ps
+   port skew                        34.5 ps               39.8 ps
+   power, sustained workload, TT    98.283 mW             99.234 mW
+   static IR drop, VDD              1.20% (8.4 mV)        1.20% (8.4 mV)
+   cell area                        9,159.2 um²           9,382.5 um²
+   wire length                      585,464 um            594,963 um
+   ===============================  ====================  ====================
+
+The latency and skew in this table are the sign-off command's figures over
+the registers that it times. The project's clock report, over all 9,557
+core_clk sinks, reads 250.7 to 335.5 ps of insertion and 84.8 ps of skew at
+SS (final-18), over the specification's 80 ps (see `Open items`_).
 
 Open items
 ==========
 
-The item below stands in the sign-off pending list with its figures.
+The first item below stands in the sign-off pending list with its figures.
 
-* The transmit window is missed by 8.0 ps of setup at SS, 3.8 ps at TT and
-  2.5 ps at FF, and by 14.5 ps of hold at SS (signoff-9). Until it closes,
-  the top takes the derated spread in `Lanes and the PHY`_.
+* The transmit window is missed by 4.3 ps of setup at SS and 0.4 ps at TT,
+  and by 17.8 ps of hold at SS and 1.8 ps at TT; FF meets it (signoff-18).
+  Until it closes, the top takes the derated figures in `Lanes and the PHY`_.
+* core_clk skew is 84.8 ps at SS over all 9,557 sinks in the project's clock
+  report, against the specification's 80 ps (final-18). The sign-off
+  command's clock checks pass. The ports' budgets count from the mean
+  arrival at the port registers, whose spread stays within 50 ps (39.8 ps,
+  signoff-18), so the top's timing of the ports is not affected.

@@ -232,3 +232,79 @@ grt-18 has no overflow. With global-route parasitics p is 143.4 ps on lane
 72.5 ps), a worst case of 8.968 cycles, and two clock pins read 60.5 and
 60.7 ps of slew at SS, against 60 ps at TT. The setup figure is 6 ps under
 the 27 ps margin that the flow keeps for the step to extracted parasitics.
+
+The detailed route (route-18) ran alone on the machine: pin access 10 min,
+five iterations (29,131, 5,665, 4,193, 149 and 9 violations, then 0 in the
+guide tiles pass), 2 h 37 min in all with a peak of 26.0 GB, 594,962 um of
+wire and 752,607 vias. The final stage's flow view, with both corners
+loaded, reads core_clk setup +6.3 ps and the pointer path +26.4 ps.
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/cse.toml --record`` on final-18 (signoff-18, 21 min)
+ends:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 42 items passed
+           fail output_setup/func/SS: -0.004275 ns, u_tx_lane0.rise_flop[13]$_SDFF_PN0_/QN to tx_data0[13]
+           fail output_hold/func/SS: -0.017846 ns, u_tx_lane1.fall_flop[50]$_DFF_N_/QN to tx_data1[50]
+           fail output_setup/func/TT: -0.000433 ns, u_tx_lane0.rise_flop[13]$_SDFF_PN0_/QN to tx_data0[13]
+           fail output_hold/func/TT: -0.001823 ns, u_tx_lane1.fall_flop[50]$_DFF_N_/QN to tx_data1[50]
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cse (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Release 1.3's figures (eco-13) against signoff-18
+
+   ===============================  ====================  ====================
+   Figure                           eco-13                signoff-18
+   ===============================  ====================  ====================
+   setup, func, SS                  +1.6 ps (core)        +6.3 ps, bus_addr[11]
+                                                          to reg_rdata[5]
+   transmit setup, SS / TT / FF     -8.0 / -3.8 / -2.5    -4.3 / -0.4 / +0.4
+   transmit hold, SS / TT / FF      -14.5 / met / met     -17.8 / -1.8 / +6.5
+   hold, func, SS / TT / FF         +29.7 / +15.2 / +6.1  +27.5 / +15.9 / +2.7
+   hold, shift, SS / TT / FF        +20.9 / +13.6 / +4.4  +16.4 / +9.5 / +2.0
+   core_clk latency / skew          282.3 / 71.5 ps       277.6 / 77.5 ps
+   port skew                        34.5 ps               39.8 ps
+   clock-pin slew, TT               under 60 ps           53.3 ps
+   power, workload, TT              98.283 mW             99.234 mW
+   static IR drop, VDD / VSS        1.20% / 0.97%         1.20% / 0.97%
+   mutants                          30 of 30, 20 of 20    29 of 30, 19 of 20
+                                    (ECO draw)            (survivors 26, 111)
+   equivalence, registers           12,231 (ECO check)    12,542
+   cell area                        9,159.2 um²           9,382.5 um²
+   ===============================  ====================  ====================
+
+Every item but the transmit window's passes: equivalence of the final
+netlist to synthesis (ports, 260 outputs, 12,542 registers' next states,
+clocks and resets, 1,036 macro inputs), gate-level simulation of the twelve
+runs from three seeds and all ones on both netlists, the bench (18 of 18),
+coverage (97.9% of lines, 95.8% of branches), DRC (0 markers outside the 16
+rules that stock blocks break, on 59 of 294 windows), LVS, IR drop, the
+clocks, the electrical limits, the exceptions and the goals. At TT the
+transmit hold now misses by 1.8 ps, where release 1.2's layout met it; the
+pending rows carry the new figures.
+
+The own checks of ``make signoff`` ran on final-18 (checks-18):
+
+- scan shift: 16 chains, 12,526 flops, shift and capture pass;
+- cell report: 55,910 standard cells (2,356 SLVT, 4.21%), 4,778 taps,
+  placed utilisation 60.34%, PASS;
+- reset simulation, lane table (``runs/lane_pins.rst``), hold report: pass;
+- pointer delay at SS (``runs/pointer_delay.txt``): p 140.0 ps on lane 0
+  (data and setup 93.6 ps, skew 46.4 ps) and 168.6 ps on lane 1 (93.0 and
+  75.7 ps), a worst case of 8.969 cycles, PASS;
+- clock report: FF passes (core_clk 164.1 to 228.7 ps, skew 64.6 ps), SS
+  fails on core_clk skew, 84.8 ps over 9,557 sinks against 80 ps (insertion
+  250.7 to 335.5 ps). The latest sinks are predictor slice registers
+  (u_predictor.g_slice[2].u_slice.p2_error[24] at 335.5 ps). The rx_clk
+  trees pass at both corners.
+
+The clock report ran as part of one make command, which stopped at its
+failure, so the lane table, pointer delay, hold report and pictures ran in a
+second command with ``-k``, and the clock report at FF on its own.
+
+Not run: a repeat of run 18 from a clean checkout, and any attempt to
+rebalance the core_clk tree.

@@ -1,25 +1,25 @@
 Lane pin timing
 ===============
 
-Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on build/flow/6_final.odb, parasitics read from build/flow/6_final.spef, 54845 routed nets annotated, one corner a session.
+Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on build/flow/6_final.odb, parasitics read from build/flow/6_final.spef, 56623 routed nets annotated, one corner a session.
 
 .. table:: Read lanes (ps)
 
    ====  ======  ===============  ========  =======  =======  ========  =======  =======
    Lane  Device  Pins             SS setup  SS hold  SS skew  FF setup  FF hold  FF skew
    ====  ======  ===============  ========  =======  =======  ========  =======  =======
-   0     0       rx_data0[15:0]   80.5      66.1     11.5     120.4     98.7     10.5
-   0     1       rx_data0[31:16]  73.7      66.3     9.9      116.8     100.2    8.9
-   0     2       rx_data0[47:32]  90.9      71.1     12.1     125.7     102.9    11.3
-   0     3       rx_data0[63:48]  86.3      68.3     11.1     122.5     101.6    10.1
-   0     4       rx_data0[79:64]  85.8      62.9     7.2      121.8     97.9     6.2
-   0     all     rx_data0[79:0]   73.7      62.9     12.9     116.8     97.9     12.2
-   1     5       rx_data1[15:0]   89.1      100.2    11.3     124.5     114.8    9.7
-   1     6       rx_data1[31:16]  87.6      106.6    7.8      124.0     120.5    6.3
-   1     7       rx_data1[47:32]  86.9      107.8    7.9      123.0     122.4    5.7
-   1     8       rx_data1[63:48]  87.4      66.4     9.3      123.3     99.8     7.6
-   1     9       rx_data1[79:64]  85.9      70.9     10.0     122.8     102.8    8.3
-   1     all     rx_data1[79:0]   85.9      66.4     14.1     122.8     99.8     12.4
+   0     0       rx_data0[15:0]   97.0      60.1     10.2     131.3     96.0     8.6
+   0     1       rx_data0[31:16]  79.7      70.8     10.4     122.1     103.6    9.8
+   0     2       rx_data0[47:32]  90.5      57.8     8.5      124.8     95.0     8.4
+   0     3       rx_data0[63:48]  89.0      60.6     10.2     123.6     97.0     8.5
+   0     4       rx_data0[79:64]  154.9     65.8     6.7      159.1     100.0    5.7
+   0     all     rx_data0[79:0]   79.7      57.8     12.6     122.1     95.0     11.8
+   1     5       rx_data1[15:0]   89.1      106.6    6.5      125.9     120.7    4.9
+   1     6       rx_data1[31:16]  83.5      106.3    7.9      122.6     121.0    6.2
+   1     7       rx_data1[47:32]  80.8      112.6    7.2      120.6     126.7    5.6
+   1     8       rx_data1[63:48]  84.2      105.2    12.2     121.5     119.4    9.8
+   1     9       rx_data1[79:64]  68.4      109.6    11.5     114.0     121.9    9.9
+   1     all     rx_data1[79:0]   68.4      105.2    12.2     114.0     119.4    10.3
    ====  ======  ===============  ========  =======  =======  ========  =======  =======
 
 .. table:: Transmit lanes (ps)
@@ -27,18 +27,18 @@ Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, meas
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
    Lane  Device  Pins             SS setup  SS hold  SS data - clock  FF setup  FF hold  FF data - clock
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
-   0     0       tx_data0[15:0]   -5.2      -12.8    -30.9 to 1.1     -0.5      10.8     -13.1 to 2.2
-   0     1       tx_data0[31:16]  -0.8      -12.6    -30.7 to -0.8    -2.1      11.2     -12.7 to 3.7
-   0     2       tx_data0[47:32]  -1.1      -14.1    -32.6 to -2.9    -1.7      8.7      -15.4 to 3.4
-   0     3       tx_data0[63:48]  -4.5      -12.1    -30.3 to 0.3     -2.5      10.2     -13.8 to 4.2
-   0     4       tx_data0[79:64]  -3.5      -14.5    -32.7 to -0.6    -0.2      10.3     -13.6 to 2.0
-   0     all     tx_data0[79:0]   -5.2      -14.5    -32.7 to 1.1     -2.5      8.7      -15.4 to 4.2
-   1     5       tx_data1[15:0]   -3.5      -12.8    -31.0 to -0.5    -1.0      10.2     -13.9 to 2.8
-   1     6       tx_data1[31:16]  2.3       -14.0    -32.2 to -2.6    0.9       10.3     -13.7 to 1.0
-   1     7       tx_data1[47:32]  -6.0      -12.2    -30.5 to 1.9     -0.6      11.6     -13.2 to 2.4
-   1     8       tx_data1[63:48]  -4.5      -13.0    -31.2 to 0.5     -0.4      11.1     -12.9 to 2.2
-   1     9       tx_data1[79:64]  -8.0      -12.1    -30.3 to 3.8     -2.1      12.2     -11.7 to 3.6
-   1     all     tx_data1[79:0]   -8.0      -14.0    -32.2 to 3.8     -2.1      10.2     -13.9 to 3.6
+   0     0       tx_data0[15:0]   -4.3      -16.1    -34.1 to -0.1    0.7       7.9      -15.8 to 0.8
+   0     1       tx_data0[31:16]  1.4       -16.4    -34.3 to -2.1    2.8       6.6      -17.2 to -0.1
+   0     2       tx_data0[47:32]  -1.0      -16.3    -34.6 to -3.2    2.7       6.5      -17.4 to -1.1
+   0     3       tx_data0[63:48]  -3.0      -16.7    -34.6 to -1.3    2.0       7.2      -16.5 to -0.5
+   0     4       tx_data0[79:64]  -1.2      -17.5    -35.5 to -3.0    2.6       7.0      -16.7 to -1.0
+   0     all     tx_data0[79:0]   -4.3      -17.5    -35.5 to -0.1    0.7       6.5      -17.4 to 0.8
+   1     5       tx_data1[15:0]   -1.8      -17.3    -35.2 to -2.5    1.7       8.2      -15.5 to -0.1
+   1     6       tx_data1[31:16]  3.6       -16.8    -34.6 to -4.3    0.7       8.2      -15.5 to 0.9
+   1     7       tx_data1[47:32]  -3.1      -16.0    -33.9 to -1.3    2.2       7.8      -16.0 to -0.1
+   1     8       tx_data1[63:48]  -1.1      -17.8    -35.8 to -3.2    2.9       7.1      -16.7 to -1.3
+   1     9       tx_data1[79:64]  -3.5      -17.0    -34.9 to -0.9    0.4       8.1      -15.6 to 1.1
+   1     all     tx_data1[79:0]   -3.5      -17.8    -35.8 to -0.9    0.4       7.1      -16.7 to 1.1
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
 
 Setup and hold are the worst slacks of the device's pins, with the derate and

@@ -1073,6 +1073,46 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Register bridge, displaced writes and pointer bound`_
+   * - route-18
+     - 807269f
+     - detailed route, 5 iterations, 2 h 37 min alone on the machine, peak 26.0 GB; 594,962 um of wire
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
+   * - final-18
+     - 807269f (``make final``; synthesis and placement of final-17, same inputs by content)
+     - fill, SPEF, GDS; pointer path +26.4 ps (flow view, both corners loaded); database of release 1.4
+     - +6.3 (core_clk, flow view)
+     - `-`
+     - `-`
+     - `-`
+     - 0
+     - 9,382.5
+     - `Register bridge, displaced writes and pointer bound`_
+   * - signoff-18
+     - 807269f sources, run on final-18 with ``--record`` (21 min, 8.1 GB)
+     - full sign-off run, SIGNOFF OPEN (transmit window only), 27 passed; record written; bench 18 of 18, mutants 29 of 30 and 19 of 20, gate-level 24 of 24, equivalence 12,542 registers, DRC, LVS, IR drop pass
+     - -4.3 (tx, SS); core +6.3
+     - `-`
+     - -17.8 (tx, SS); shift +2.0 (FF)
+     - 0
+     - 0
+     - 9,382.5
+     - `Register bridge, displaced writes and pointer bound`_
+   * - checks-18
+     - 807269f sources, on final-18
+     - own checks of ``make signoff``: scan shift (16 chains, 12,526 flops) with capture, cell report (SLVT 4.21%), reset simulation, lane table, pointer delay (p 168.6 ps, 8.969 cycles), hold report pass; clock report fails on core_clk skew at SS (84.8 ps, limit 80), FF passes
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

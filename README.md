@@ -17,103 +17,72 @@ design review are in `doc/` (reStructuredText).
 
 ![Floorplan of the routed block](runs/floorplan.png)
 
-Floorplan of the routed block (run final-9): registers coloured by unit, SRAM
+Floorplan of the routed block (run final-18): registers coloured by unit, SRAM
 macros, the clock root buffers, and the lane pins on the west edge.
 
 ## Status
 
-The design is not signed off. Release 1.3 (tag `v1.3`) is the current
-hand-off, described below. Since then the sources have changed, and no
-database of the new sources has been signed off yet (see Sources after
-release 1.3).
+The design is not signed off. Release 1.4 (tag `v1.4`,
+`doc/release-1.4.rst`) is the current hand-off: a new layout, final-18, of
+the RTL that now carries the one-shot fault descriptors of release 1.3 in
+its sources, with three repairs (see Release 1.4 below). `make final` built
+final-18 from the sources of commit 807269f, taking synthesis and placement
+from final-17, whose inputs are the same by content, and running the clock
+tree, routing and the final stage again (runs cts-18 to final-18). The
+sign-off command then ran on it with `--record` (signoff-18), the own
+checks of `make signoff` after it, and `make views` wrote the views
+(views-18). The sign-off ends SIGNOFF OPEN: 27 checks pass, among them equivalence of the final netlist to synthesis, gate-level simulation of all twelve runs on both netlists, the bench, mutants, coverage, DRC, LVS and IR drop, and only the transmit window's slack items fail, each under its row in `signoff/pending`. Of the own checks, the clock report misses one target, core_clk skew at SS (84.8 ps against 80 ps, see Open items); the others pass. The figures below come from final-18 and
+signoff-18, and every run is listed with its commit in `runs/runs.rst`.
 
-Release 1.2's design fails only the transmit window, which has missed in
-five attempts (see Open items). One `make signoff` from a
-clean checkout of commit e245f65 (runs synth-9 to final-9, sign-off run
-signoff-9, 2 h 20 min, peak 25.5 GB) ends SIGNOFF OPEN: every check passes
-except the transmit window's slack items, each under its row in
-`signoff/pending`, and every own check passes. Release 1.2 hands final-9 to
-integration (tag `v1.2`), with its release note and the integration notes in
-`doc/`. Releases 1.1 and 1.0 (tags `v1.1` and `v1.0`) handed off final-7 and
-final-5. The flow repeats: a second clean run of the same commit
-(repeat-9) wrote the same design at every stage, the same DEF, netlist,
-SPEF and GDS layout, and only the databases' bytes differ from global route
-on, where the router stores its pin access data in an order that follows
-thread timing (`runs/repeatability.rst`). Two clean runs therefore give the
-same figures, apart from the mutant count (see Open items).
-The figures below come from final-9 and signoff-9, and every run is listed
-with its commit in `runs/runs.rst`.
-
-Release 1.3 added one-shot fault descriptors (DESC_STAGE0 bit 26, `once`)
-as an ECO on release 1.2's database. At commit c469680 the RTL, model and
-bench are release 1.2's, the change is a patch (`eco/once.patch`) that make
-applies to a copy, with a script (`eco/once.tcl`, planned by `eco/cones.py`)
-on the routed release database and its own sign-off configuration
-`signoff/cse_eco.toml`, and `make signoff` rebuilds release 1.2's database,
-applies the ECO and signs off both. These files and `eco.mk` stay in the
-tree, outside the build and CI, and run at that commit.
-
-The ECO's latest run, eco-12 (commit 614432b on final-10), added 272 cells
-and buffered the 37 release nets that took three or more new loads or one
-more than 20 um from their driver; no release cell moved or was resized.
-It routed to no violation (45 min), and its sign-off ends SIGNOFF OPEN:
-every check passes, equivalence, frozen, gate-level simulation of the new
-tests on its final netlist, LVS, DRC and core setup (+1.6 ps, as in the
-release) among them, except the transmit window's items, as in the
-release, and the ECO's own goal of at most 600 rerouted nets (1,140: the
-router's repair iterations moved about 575 release nets beside the new
-wires). Thirteen met slack items read 0.004 to 0.41 ps worse than in the
-release, functional hold at FF the most (+6.1 ps against +6.5 ps).
-
-Release 1.3 (tag `v1.3`, `doc/release-1.3.rst`) hands off eco-13: one
-`make signoff` from a clean checkout of commit e6e47fb (3 h 11 min, peak
-25.8 GB) rebuilt release 1.2's database (final-12, the DEF and netlist of
-final-10; signoff-12 OPEN on the transmit window only, its record equal to
-release 1.2's), applied the ECO (eco-13, the DEF and netlist of eco-12) and
-signed it off: SIGNOFF OPEN, 27 checks passed, open only on the transmit
-window and the goal of rerouted nets, its record equal to eco-12's. The own
-checks pass on both databases, and `make eco-views` passed its check
-(eco-views-13). What changes for the top is in the integration notes. The
-table gives release 1.2's figures (final-9 and signoff-9), which release 1.3
-keeps except where the integration notes say otherwise.
+Releases 1.3 to 1.0 (tags `v1.3` to `v1.0`) handed off eco-13, final-9,
+final-7 and final-5. Release 1.3 made the one-shot descriptors as an ECO on
+release 1.2's database. Its patch, planner, scripts, make rules and sign-off
+configuration (`eco/`, `eco.mk`, `signoff/cse_eco.toml`) stay in the tree,
+outside the build and CI, and run at commit c469680, where the RTL is
+release 1.2's. The run records of every release are in `runs/`. The flow
+of release 1.2 repeated at eight threads: a second clean run of the same
+commit (repeat-9) wrote the same DEF, netlist, SPEF and GDS layout at every
+stage (`runs/repeatability.rst`). Run 18 has not been repeated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (limit 100,000) | 50,036 synthesized; 54,130 placed at the end (taps, tree, repair) | signoff-9 |
-| Throughput | 1000 half-bursts per 1000 cycles | 1000 | signoff-9, workload |
-| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay) | signoff-9, drift |
-| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways, RTL and both netlists | signoff-9, drift and gatesim |
-| Setup at SS, routed | met in both modes | core_clk +1.6 ps; transmit pins -8.0 ps (SS), -3.8 ps (TT), -2.5 ps (FF); shift +642.5 ps | signoff-9 |
-| Hold at SS and FF | met | transmit pins -14.5 ps (SS), met at TT and FF; every other path met, worst +4.4 ps (read-lane input, shift, FF) | signoff-9 |
-| Transmit pins | within ±40 ps of tx_clk, both corners | missed at SS and FF, per device in `runs/lane_pins.rst` | signoff-9, final-9 lane table |
-| Read lanes | valid 170 ps either side of each rx_clk edge | setup +73.7 ps, hold +62.9 ps worst at SS | final-9, lane table |
-| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 309.9 ps and 59.4 ps, FF 212.7 ps and 50.7 ps | final-9, clock report |
-| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 138.4 and 132.2 ps, skew 12.9 and 14.1 ps; FF 86.5 and 83.7 ps, 12.2 and 12.4 ps | final-9, clock report |
-| Port registers | within 50 ps of their clock's mean | 35.1 ps worst (core_clk, SS) | signoff-9 |
-| Clock-pin slew at TT | 60 ps at most | 41.8 ps | signoff-9 |
-| Signal slew, capacitance, fanout | Liberty's limits | met at every corner | signoff-9 |
-| SLVT share | 28% of cells at most | 3.80% | final-9, cell report |
-| Outline | die 27,130 um² (frozen) | 27,130.0 um² (201.366 x 134.730 um) | signoff-9 |
-| Utilisation | 53% at the start | 52.9% synthesized, 57.4% placed, 59.4% final (cells, taps and macros over the core) | place-9, signoff-9 |
-| Static IR drop | 3% per rail | 1.20% (8.4 mV) VDD, 0.97% VSS at 98.2 mW, fed over the 19 M7 pin shapes of each rail; macro power as the specification states it | signoff-9 |
-| DRC and LVS | clean | DRC: no marker beyond the 15 rules that stock blocks break, on the 59 of 294 windows that the deck ran on. LVS: metal and vias traced to the cell pins (the kit has no LVS deck), macros as their LEF pins | signoff-9 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 (mutant 27 cut off by the command's processor limit on its proof, see Open items), 20 of 20 | signoff-9 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 95.8% of branches | signoff-9 |
-| Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all runs pass | signoff-9 |
-| Equivalence | final netlist to synthesis | 12,227 of 12,227 registers | signoff-9 |
+| Cells | about 50,000 (limit 100,000) | 51,617 synthesized; 55,910 placed at the end (taps, tree, repair) | signoff-18 |
+| Throughput | 1000 half-bursts per 1000 cycles | 1000 | signoff-18, workload |
+| Read to transmit latency | 9 core cycles at most, over a full cycle of drift | 3.64 to 5.70 cycles (RTL, zero delay); worst case 8.8 cycles plus p, 8.969 cycles with p of final-18 | signoff-18, drift |
+| Lane pointer delay p | 0.2 cycle at most (Latency budget) | lane 0 140.0 ps, lane 1 168.6 ps at SS; worst case 8.969 cycles | final-18, pointer delay |
+| rx_clk drift of a full cycle | no burst lost | no burst lost, each lane both ways, RTL and both netlists | signoff-18, drift and gatesim |
+| Setup at SS, routed | met in both modes | core_clk +6.3 ps; transmit pins -4.3 ps (SS), -0.4 ps (TT), +0.4 ps (FF); shift +612.7 ps | signoff-18 |
+| Hold at SS and FF | met | transmit pins -17.8 ps (SS), -1.8 ps (TT), +6.5 ps (FF); every other path met, worst +2.0 ps (read-lane input, shift, FF) and +2.7 ps (functional, FF) | signoff-18 |
+| Transmit pins | within ±40 ps of tx_clk, both corners | missed at SS and TT, per device in `runs/lane_pins.rst` | signoff-18, final-18 lane table |
+| Read lanes | valid 170 ps either side of each rx_clk edge | setup +68.4 ps, hold +57.8 ps worst at SS |  final-18, lane table |
+| core_clk tree | insertion 350 ps, skew 80 ps at most | SS 250.7 to 335.5 ps, skew 84.8 ps (missed); FF 228.7 ps and 64.6 ps | final-18, clock report |
+| rx_clk trees | insertion 150 ps, skew 30 ps at most | SS 138.4 and 130.4 ps, skew 12.6 and 12.2 ps; FF 88.9 and 82.1 ps, 11.8 and 10.3 ps | final-18, clock report |
+| Port registers | within 50 ps of their clock's mean | 39.8 ps worst (core_clk, SS) | signoff-18 |
+| Clock-pin slew at TT | 60 ps at most | 53.3 ps | signoff-18 |
+| Signal slew, capacitance, fanout | Liberty's limits | met at every corner | signoff-18 |
+| SLVT share | 28% of cells at most | 4.21% | final-18, cell report |
+| Outline | die 27,130 um² (frozen) | 27,130.0 um² (201.366 x 134.730 um) | signoff-18 |
+| Utilisation | 53% at the start | 53.72% synthesized (the floorplan check allows 55% in the frozen outline), 60.34% final (cells, taps and macros over the core) | place-17, signoff-18 |
+| Static IR drop | 3% per rail | 1.20% (8.4 mV) VDD, 0.97% VSS at 99.2 mW, fed over the 19 M7 pin shapes of each rail; macro power as the specification states it | signoff-18 |
+| DRC and LVS | clean | DRC: no marker beyond the 16 rules that stock blocks break, on the 59 of 294 windows that the deck ran on. LVS: metal and vias traced to the cell pins (the kit has no LVS deck), macros as their LEF pins | signoff-18 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (survivors listed in Open items) | signoff-18 |
+| Coverage | 90% of lines and branches | 97.9% of lines, 95.8% of branches | signoff-18 |
+| Gate-level simulation | every run from random starts and all ones | synthesized and final netlists, all twelve runs pass | signoff-18 |
+| Equivalence | final netlist to synthesis | 12,542 of 12,542 registers, 260 outputs and 1,036 macro inputs | signoff-18 |
 
 The first full pass (final-3, signoff-1 and signoff-2, commit 4900783), the
-closing runs (final-5, final-6 and final-7, the databases of releases 1.0 and
-1.1 among them) and every run between are in `runs/runs.rst`. Against the
+closing runs (final-5 to final-12, the databases of releases 1.0 to 1.3
+among them), the layout runs of release 1.4 (final-17 and final-18) and
+every run between are in `runs/runs.rst`. Against the
 first full pass the closing runs removed the misses of core setup, signal
 slew, clock-pin slew, port skew, rx_clk1 insertion, the outline and the
 shift-mode hold of the read-lane inputs, and cut the hold cells from 5,892 to
 1,251. At each release the pending rows and this table take the figures of
 the release run.
 
-## Sources after release 1.3
+## Release 1.4
 
-The RTL, model and bench now carry the one-shot descriptors in the sources
+The RTL, model and bench carry the one-shot descriptors in the sources
 (commit 176b3e8), and three repairs (commits 2e2a4e5 and 1367581,
 `runs/bridge_repair.rst`):
 
@@ -132,14 +101,10 @@ The RTL, model and bench now carry the one-shot descriptors in the sources
 
 The bench shows both faults on the RTL of release 1.3 (run bench-old: the
 resets and window runs fail) and passes on the mended RTL with mutants and
-coverage (function-18). `make ci` and `make signoff` now build these
-sources; `make signoff` no longer applies an ECO. Their first layout,
-final-17 (`make final` on the sources of 1367581), reached global route
-with no overflow (grt-17: core_clk setup -12.0 ps at p3_class[0], the
-pointer path 0.5 ps over its 120 ps bound with p at 191.4 ps of its 200 ps,
-transmit setup -4.1 ps at SS, with global-route parasitics). It was stopped
-in detailed routing, in its second iteration, and has no routed database
-yet. No sign-off has run on it, so it is not a release.
+coverage (function-18). `make ci` and `make signoff` build these sources.
+The flow after placement changed for the layout (commit 807269f): the
+pointer crossing flops are SLVT, leaf clock sinks stay on their side of the
+SRAMs, and timing and nets are repaired in two rounds at global route.
 
 ## RTL freeze
 
@@ -147,8 +112,8 @@ The RTL was frozen at commit a3d5cf3. One change followed, for a failing
 sign-off report: the rising-edge process of the transmit lane is kept
 (commit 764e465), because synthesis merged the forwarded clock's rising flop
 with its helper and the merged flop launched tx_clk in the failing window
-paths. The sources after release 1.3 change the RTL again (see above). The
-outline stays frozen:
+paths. Release 1.4 changed the RTL again (see above). The outline stays
+frozen:
 
 | Outline | Width (um) | Height (um) | Area (um²) |
 |---|---|---|---|
@@ -241,15 +206,11 @@ does not apply it, since the closing run left nothing that it repairs.
 ## Open items
 
 The first item below stands in `signoff/pending` with its figures. The
-mutant items fail no check and have no pending row.
+others fail no check of the sign-off command and have no pending row.
 
-- The sources after release 1.3: their layout final-17 has no
-  sign-off yet (stopped in detailed routing; at global route core_clk setup
-  was -12.0 ps and the pointer path 0.5 ps over its bound). `make signoff` from this commit builds it
-  again and signs it off.
-
-- The transmit window (signoff-9: setup -8.0 ps at SS, -3.8 ps at TT, -2.5 ps
-  at FF; hold -14.5 ps at SS). Five attempts are recorded. The fifth
+- The transmit window (signoff-18: setup -4.3 ps at SS and -0.4 ps at TT, hold -17.8 ps at SS and -1.8 ps at TT, FF met). Five attempts are recorded, all on
+  the layout of release 1.2, whose figures were close (signoff-9: setup
+  -8.0 ps at SS, hold -14.5 ps at SS). The fifth
   (`runs/launch_stage.rst`) replaced the XOR join with twin flops and an
   AOI22, whose arcs do not depend on the data, and gained 4 to 5 ps of the
   sum of setup and hold at SS at global route (-17.4 and -18.7 ps in run
@@ -261,42 +222,45 @@ mutant items fail no check and have no pending row.
   uncertainty. The change is kept as a trial patch
   (`trials/launch_stage.patch`) and is not part of the release sources.
 
-- Release 1.3's draw: mutant 27 changes no output. The sign-off command
-  proves that under its own limit of 20 s of processor time for each proof,
-  which `patience` does not raise, and this proof takes 14 to 17 s. On a
-  busy machine the proof is cut off, and the mutant then counts as a
-  survivor, as in signoff-9 (29 of 30 against the bar of 26)
-  (`runs/bench.rst`).
+- core_clk skew at SS: 84.8 ps over 9,557 sinks against the
+  specification's 80 ps (final-18, clock report; insertion 250.7 to 335.5
+  ps, within its 350 ps). The latest sinks are the predictor's slice
+  registers, behind the branch that clocked the launch of the predictor
+  path to p3_class[0] 74 ps after its capture in grt-17. The sign-off
+  command's own skew figure, over the registers it times, is 77.5 ps and its
+  clock checks pass, so this item has no pending row. The pointer delay p,
+  which the 80 ps limit was to bound, is measured directly (see the table).
+  No attempt to rebalance the tree has been made yet.
 
-- The draw of the current sources (function-18, 29 of 30 and 19 of 20) has
-  two survivors, and both change no reachable output
+- Two mutants of the draw survive, and both change no reachable output
   (`runs/bridge_repair.rst`): a stuck bit on one unrolled copy of the write
   span's upper bound (j = 47), whose comparison never changes for any write
   place from 2 to 61, and a capture of cfg_write into the bridge's
-  hold_write in every idle cycle, which is read only while a request is up.
-  The sign-off command's proof did not decide either. Both were reasoned
-  and not proved, and the first was also simulated with the fault on every
-  copy, which the bench catches.
-
+  hold_write in every idle cycle, which is read only while a request is
+  up. The sign-off command's proof did not decide either within its limit.
+  Both were reasoned, and the first also simulated with every copy stuck
+  (caught), not proved. The mutant item of earlier releases (mutant 27 of
+  their draw, cut off by the proof's processor limit) belongs to the old
+  draw.
 - The mutant simulation does not see the falling edge of a synchroniser's
-  asynchronous clear once a mutant site sits on it, which made the run with
-  no mutant on fail. cse_reset_sync is therefore simulated as written and
-  carries no mutant (`[[mutants.keep]]` in `signoff/cse.toml`).
+  asynchronous clear once a mutant site sits on it, which made the run
+  with no mutant on fail. cse_reset_sync is therefore simulated as written
+  and carries no mutant (`signoff/cse.toml`, `[[mutants.keep]]`).
 
-- The one-shot ECO of release 1.3 is left open on its own goal of at most
-  600 rerouted nets (1,140 in eco-13; attempt 1 to hold the other nets,
-  eco-14, did not converge) and its own aim that no item read worse than in
-  release 1.2 (thirteen met items 0.004 to 0.41 ps worse), in
-  `runs/eco_once.rst`. Their pending rows apply to `signoff/cse_eco.toml`
-  at commit c469680, and the current pending list no longer holds them.
+- The one-shot ECO of release 1.3 was left open on its own goal of at most
+  600 rerouted nets (1,140 in eco-13) and its own aim that no item read worse
+  than in release 1.2 (thirteen met items 0.004 to 0.41 ps worse), in
+  `runs/eco_once.rst`. Release 1.4 lays the change out anew, so those items
+  no longer apply and their pending rows are gone.
 
 Noticed and not yet acted on:
 
-- The current RTL fills 53.72% of the frozen core at synthesis, above the
+- Release 1.4's RTL fills 53.72% of the frozen core at synthesis, above the
   53% for which the outline was set at RTL freeze. The floorplan check holds
   the frozen outline with a ceiling of 55% for that figure.
-- In the bench, two steps of the one-shot run repeat the same shape of code
-  (reads to one row at consecutive edges, first kept and first dropped).
+- In the bench, two steps of the one-shot run repeat the same shape of
+  code (reads to one row at consecutive edges, first kept and first
+  dropped).
 
 - The DRC deck samples 59 of 294 windows, and the kit has no LVS deck, so lvs
   traces metal only. The macros are LEF black boxes, and their power is the
@@ -312,9 +276,9 @@ Noticed and not yet acted on:
   the integration notes).
 - The shift-mode hold repair of the read-lane inputs takes the slowest delay
   cells, which cost the read lanes about 60 ps of functional setup margin at
-  SS (73.7 ps are left in final-9).
-- 537 hold cells remain on scan links between leaf buffers under one clock
-  gate. The tree stage adds 895 hold cells against 219 in final-5, from the
+  SS (68.4 ps are left in final-18).
+- 537 hold cells remained on scan links between leaf buffers under one
+  clock gate in final-9. The tree stage adds 895 hold cells against 219 in final-5, from the
   same scripts.
 - The repair stage's last change (`make eco`: delay cells barred from
   repair_design) has not been routed.
