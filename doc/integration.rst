@@ -610,7 +610,7 @@ resets, the lanes and the constraints of both modes at the ports. A top
 built for release 1.3 takes release 1.4 without a floorplan change.
 
 Every cell is placed anew, so the netlists, the scan chains (see `Scan`_)
-and every view change, and the top reads them again. The final database holds 55,910 standard cells, 4,778 taps and the 11 macros (cell report on final-18).
+and every view change, and the top reads them again. The final database holds 55,910 standard cells, 4,778 taps and the 11 macros (cell report on final-18); the timing netlist holds 55,921 cells and the LVS netlist 354,512 (views-18). The timing models have 2,635 arcs in func and 2,632 in shift, and both SDC views give the constraints' port slacks within 0.00 ps at SS and FF (views-18).
 
 .. table:: Release 1.3 (eco-13) against release 1.4 (signoff-18 on final-18)
 

@@ -55,7 +55,10 @@ them. The run wrote its figures to the sign-off record. The own checks of
 ``make signoff`` ran on final-18: the scan shift simulation through all 16
 chains with capture, the cell report (SLVT 4.21%), the reset simulation, the
 lane table, the pointer delay and the hold report pass, and the clock report
-misses core_clk skew at SS.
+misses core_clk skew at SS. The views passed their check (views-18): the
+abstract LEF, the models at SS and FF in both modes against derated flat
+timing, the SDC views against the constraints, and the netlists against the
+database.
 
 .. table:: Open items of release 1.4 (final-18)
 

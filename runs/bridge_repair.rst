@@ -306,5 +306,13 @@ The clock report ran as part of one make command, which stopped at its
 failure, so the lane table, pointer delay, hold report and pictures ran in a
 second command with ``-k``, and the clock report at FF on its own.
 
-Not run: a repeat of run 18 from a clean checkout, and any attempt to
-rebalance the core_clk tree.
+``make views`` on final-18 (views-18, 29 min 45 s while the own checks and a
+CI run shared the machine) passed its check: the abstract LEF (566 pins),
+eight models of 2,635 arcs in func and 2,632 in shift, 2,520 of them
+compared with derated flat timing, both SDC views within 0.00 ps of the
+constraints on 2,236 and 2,240 port slacks, and the timing netlist of
+55,921 cells and LVS netlist of 354,512 against the database.
+
+Not run: a repeat of run 18 from a clean checkout, ``make views-bad`` and
+``make checks-bad`` on final-18, and any attempt to rebalance the core_clk
+tree.

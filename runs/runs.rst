@@ -1113,6 +1113,16 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Register bridge, displaced writes and pointer bound`_
+   * - views-18
+     - 807269f sources, on final-18
+     - make views (29 min 45 s beside the own checks and CI), check PASS: LEF 566 pins, models 2,635 arcs (func) and 2,632 (shift) with 2,520 compared to derated flat timing at SS and FF, SDC views within 0.00 ps of the constraints, netlists 55,921 and 354,512 cells
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Register bridge, displaced writes and pointer bound`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

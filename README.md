@@ -277,8 +277,7 @@ Noticed and not yet acted on:
 - The shift-mode hold repair of the read-lane inputs takes the slowest delay
   cells, which cost the read lanes about 60 ps of functional setup margin at
   SS (68.4 ps are left in final-18).
-- 537 hold cells remained on scan links between leaf buffers under one
-  clock gate in final-9. The tree stage adds 895 hold cells against 219 in final-5, from the
-  same scripts.
+- 548 hold cells remain on scan links between leaf buffers under one
+  clock gate, of 1,361 hold cells in all (final-18, hold report).
 - The repair stage's last change (`make eco`: delay cells barred from
   repair_design) has not been routed.
