@@ -284,9 +284,9 @@ Netlists
 
 The timing netlist leaves out every cell that carries no logic. Such cells
 are found in the database as masters without a signal pin or of a filler,
-tap or end-cap class. On final-9 they are 307,099 fillers and taps of five
-masters, so the timing netlist holds 54,141 cells against 361,240 in the LVS
-netlist. The tie cells stay in both. The LVS netlist is written with the
+tap or end-cap class. On final-18 they are 298,591 fillers and taps, so
+the timing netlist holds 55,921 cells against 354,512 in the LVS netlist
+(views-18). The tie cells stay in both. The LVS netlist is written with the
 supply pins of every cell connected to VDD and VSS.
 
 SDC views
@@ -434,12 +434,12 @@ fails on a physical-only cell in the timing netlist.
 Power
 =====
 
-.. table:: Power and static IR drop (signoff-9, estimates)
+.. table:: Power and static IR drop (signoff-18, estimates)
 
    ======================================  ======================
    Figure                                  Value
    ======================================  ======================
-   power, sustained workload, TT, func     98.2 mW
+   power, sustained workload, TT, func     99.2 mW
    of which macros                         69.6 mW
    supply current at 0.7 V                 about 140 mA
    static drop, VDD                        1.20% (8.4 mV)
