@@ -14,7 +14,7 @@ cell-report: $(FLOW_DIR)/3_place.odb
 	DATABASE=$< openroad -threads 1 -no_splash -exit scripts/cell_report.tcl
 
 # Each check must reject its bad input, and for the expected reason.
-checks-bad: scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad check-bad clock-report-bad tx-breakdown-bad pointer-delay-bad
+checks-bad: scan-shift-bad reset-xcheck-bad cell-report-bad bench-bad hold-report-bad check-bad clock-report-bad tx-breakdown-bad pointer-delay-bad trim-bad trim-plan-bad
 
 scan-shift-bad: scan-shift
 	python3 tests/cases/scan_break.py $(CHECKS_DIR)/scan_shift/cse.v $(CHECKS_DIR)/scan_cut.v si

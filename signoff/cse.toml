@@ -2,14 +2,81 @@ include = "signoff/cse.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database that is judged; an earlier stage serves for the logic checks
+# The database that is judged: the routed layout of make final (run 18) with
+# the trim ECO of make trim, written to build/trim. "-D layout=build/flow"
+# judges the layout of make final as routed; the frozen table then compares
+# it with itself. An earlier stage serves for the logic checks.
 [vars]
 stage = "6_final"
+layout = "build/trim"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/$stage.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/$stage.gds"
+
+# The trim ECO swaps cells between threshold-voltage flavours of the same
+# footprint and pins (eco/trim.tcl, eco/trim_clock.swaps, eco/trim_lanes.swaps),
+# so every port, pin, cell place and wire of the routed layout must stay.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "threshold-voltage swaps only, on the routed database of make final"
+
+# own targets of the trim ECO: no cell added, removed or moved, no net routed
+# again, and no more cells swapped than the two lists hold
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 118
+
+# The transmit window's miss is listed with the figures of release 1.2
+# (signoff-9), and no figure may fall below them: setup -8.0 ps at SS,
+# -3.8 ps at TT and -2.5 ps at FF, hold -14.5 ps at SS and met at TT and FF.
+# Every other path meets its check, so these bound the transmit pins.
+[[goal]]
+figure = "hold_slack_ns"
+min = -0.0145
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = -0.0145
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = -0.0080
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = -0.0038
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = -0.0025
 
 [[mode]]
 name = "func"
