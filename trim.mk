@@ -22,6 +22,7 @@ $(TRIM_DIR)/lib/views.done: $(ROUTE_VIEWS) $(FLOW_LIB)/views_tt.done
 	rm -rf $(TRIM_DIR)/lib
 	mkdir -p $(TRIM_DIR)
 	cp -a $(FLOW_LIB) $(TRIM_DIR)/lib
+	touch $@
 
 $(TRIM_DIR)/6_final.odb: $(call flow_inputs,$(TRIM_START) eco/trim.tcl $(TRIM_SWAPS) $(ROUTE_COMMON)) $(TRIM_DIR)/lib/views.done
 	FLOW_DIR=$(TRIM_DIR) TRIM_SWAPS="$(TRIM_SWAPS)" $(TRIM_ENV) openroad -threads $(ROUTE_THREADS) -no_splash -exit eco/trim.tcl \

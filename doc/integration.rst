@@ -11,11 +11,14 @@ ports and registers are specified in *ROTANEV-CSE interface* and the design in
 still open are listed in `Open items`_. Release 1.4 is a new layout of the
 RTL with the one-shot descriptors of release 1.3 in its sources and three
 repairs; what it changes for the top is in `Release 1.4: new layout`_.
-Figures below name the run that made them: final-18 is the routed database
-of release 1.4, signoff-18 the sign-off run on it and views-18 its hand-off
-views. eco-13 is the database of release 1.3, final-9 and signoff-9 are
-release 1.2's database and its sign-off run, and views-9 its views; a
-figure of those runs is kept where release 1.4 has none of its own.
+Release 1.5 adds a threshold-voltage trim to that layout, which moves no
+cell and no wire (`Release 1.5: trim`_). Figures below name the run that
+made them: trim-19 is the database of release 1.5, signoff-19 the sign-off
+run on it and views-19 its hand-off views; final-18 is the routed database
+of release 1.4 and signoff-18 the sign-off run on it. eco-13 is the
+database of release 1.3, final-9 and signoff-9 are release 1.2's database
+and its sign-off run, and views-9 its views; a figure of those runs is kept
+where release 1.5 has none of its own.
 
 Placement
 =========
@@ -129,14 +132,14 @@ master and edges 1, 2 and 3, as in the block's constraints.
    ==========================================  ==============  ==============  =========
    Figure                                      SS              FF              Run
    ==========================================  ==============  ==============  =========
-   core_clk, mean at the port registers        277.6           184.6           signoff-18
-   rx_clk0, mean at the port registers         121.2           74.5            signoff-18
-   rx_clk1, mean at the port registers         115.4           70.5            signoff-18
-   cfg_clk, mean at the port registers         84.1            56.8            signoff-18
-   core_clk insertion over all sinks           250.7 to 335.5  164.1 to 228.7  final-18
-   core_clk skew                               84.8            64.6            final-18
-   rx_clk0 insertion, latest sink              138.4           88.9            final-18
-   rx_clk1 insertion, latest sink              130.4           82.1            final-18
+   core_clk, mean at the port registers        278.8           184.9           signoff-19
+   rx_clk0, mean at the port registers         121.2           74.5            signoff-19
+   rx_clk1, mean at the port registers         115.4           70.5            signoff-19
+   cfg_clk, mean at the port registers         84.1            56.8            signoff-19
+   core_clk insertion over all sinks           261.6 to 335.5  169.0 to 228.7  trim-19
+   core_clk skew                               73.9            59.7            trim-19
+   rx_clk0 insertion, latest sink              138.4           88.9            trim-19
+   rx_clk1 insertion, latest sink              130.4           82.1            trim-19
    ==========================================  ==============  ==============  =========
 
 The budgets of the command, record and register ports count from
@@ -196,18 +199,19 @@ pin delays the clock against its data in the same way.
    rx_dataL valid around each rx_clkL edge   ±170 (obligation)        ±170 (obligation)
    read-lane margin beyond it, setup, hold   68.4, 57.8               114.0, 95.0
    tx_dataL against its tx_clkL edge         ±40 (specification)      ±40 (specification)
-   transmit slack with 5% derate, setup      -4.3                     +0.4
-   transmit slack with 5% derate, hold       -17.8                    +6.5
-   transmit data - clock, without derate     -35.8 to -0.1            -17.4 to +1.1
+   transmit slack with 5% derate, setup      -7.5                     -1.9
+   transmit slack with 5% derate, hold       -13.8                    +8.3
+   transmit data - clock, without derate     -32.0 to +5.9            -15.5 to +3.6
    ========================================  =======================  =======================
 
 The read margins and the transmit figures without derate come from the lane
-table on final-18. The derated transmit figures are the worst setup and hold
-slacks of signoff-18. With 30 ps of setup and 8 ps of hold uncertainty, the
+table on trim-19. The derated transmit figures are the worst setup and hold
+slacks of signoff-19. With 30 ps of setup and 8 ps of hold uncertainty, the
 constraints allow a data pin from 32 ps before to 10 ps after its clock. The
-transmit window is therefore missed by 4.3 ps (setup) and 17.8 ps (hold) at
-SS, and by 0.4 ps and 1.8 ps at TT. Until the window closes, the top times
-the PHY's transmit receivers with the derated figures above.
+transmit window is therefore missed by 7.5 ps (setup) and 13.8 ps (hold) at
+SS, and by 3.1 ps and 1.9 ps of setup at TT and FF. Until the window
+closes, the top times the PHY's transmit receivers with the derated figures
+above.
 
 The transmit figures above hold only with the load of the constraints (5 fF)
 on each pin. Because tx_clkL is driven by a BUFx2 and each data pin by a
@@ -284,9 +288,9 @@ Netlists
 
 The timing netlist leaves out every cell that carries no logic. Such cells
 are found in the database as masters without a signal pin or of a filler,
-tap or end-cap class. On final-18 they are 298,591 fillers and taps, so
+tap or end-cap class. On trim-19 they are 298,591 fillers and taps, so
 the timing netlist holds 55,921 cells against 354,512 in the LVS netlist
-(views-18). The tie cells stay in both. The LVS netlist is written with the
+(views-19). The tie cells stay in both. The LVS netlist is written with the
 supply pins of every cell connected to VDD and VSS.
 
 SDC views
@@ -434,7 +438,7 @@ fails on a physical-only cell in the timing netlist.
 Power
 =====
 
-.. table:: Power and static IR drop (signoff-18, estimates)
+.. table:: Power and static IR drop (signoff-19, estimates)
 
    ======================================  ======================
    Figure                                  Value
@@ -471,7 +475,7 @@ Falling-edge flops lead their chain. The scan flops have only a QN output and a
 chain inverts its data once per flop. scan_out is scan_in delayed by the chain
 length, and inverted when that length is odd.
 
-.. table:: Scan chains (final-18, scan shift check)
+.. table:: Scan chains (trim-19, scan shift check)
 
    ==========================  ========  =====  ===============  ============
    Chains                      Clock     Flops  Falling at head  scan_out
@@ -496,7 +500,7 @@ contents. Chains 0 to 3 shift on rx_clk0 and rx_clk1, which come from the PHY
 in operation, and the top must drive those pins from the tester in shift
 mode. Shift mode has 612.7 ps of setup slack at SS, and its worst hold
 slack is 2.0 ps at FF, on a read-lane input that the tester drives in shift
-mode (signoff-18).
+mode (signoff-19).
 
 Release 1.3: one-shot descriptors
 =================================
@@ -632,20 +636,57 @@ and every view change, and the top reads them again. The final database holds 55
    ===============================  ====================  ====================
 
 The latency and skew in this table are the sign-off command's figures over
-the registers that it times. The project's clock report, over all 9,557
-core_clk sinks, reads 250.7 to 335.5 ps of insertion and 84.8 ps of skew at
-SS (final-18), over the specification's 80 ps (see `Open items`_).
+the registers that it times, on release 1.4's database. Release 1.5 trims
+that database (`Release 1.5: trim`_).
+
+Release 1.5: trim
+=================
+
+Release 1.5 (trim-19) is final-18 with 118 cells moved between
+threshold-voltage flavours of the same footprint and pins. No cell moves,
+no wire changes, and every pin, the scan chains, the power grid and the
+netlists' connections stay as in release 1.4; the netlists, the GDS, the
+SPEF's instance lines and the timing models differ only in those cells'
+masters. A top built for release 1.4 takes release 1.5 by reading its views
+again.
+
+* Seven core_clk buffers moved to LVT delay the earliest core_clk sinks:
+  the write checker's shadow SRAMs and the registers behind the fault
+  injector's and command monitor's clock gates. The clock report reads
+  261.6 to 335.5 ps of insertion and 73.9 ps of skew at SS over all 9,557
+  sinks, and 59.7 ps at FF, within the specification's 80 ps.
+* The device buffer that clocks each lane's forwarded-clock falling flop
+  moved to SLVT, and 109 launch cells of 96 data pins moved to LVT, which
+  centres each transmit pin in its window as far as the cells allow.
+
+.. table:: Release 1.4 (signoff-18 on final-18) against release 1.5 (signoff-19 on trim-19)
+
+   ===============================  ====================  ====================
+   Figure                           Release 1.4           Release 1.5
+   ===============================  ====================  ====================
+   transmit setup, SS / TT / FF     -4.3 / -0.4 / +0.4    -7.5 / -3.1 / -1.9
+   transmit hold, SS / TT / FF      -17.8 / -1.8 / +6.5   -13.8 / +1.2 / +8.3
+   setup, func, SS (core)           +6.3 ps               +6.3 ps
+   hold, func, SS / TT / FF         +27.5 / +15.9 / +2.7  +22.3 / +13.2 / +2.7
+   hold, shift, SS / TT / FF        +16.4 / +9.5 / +2.0   +16.4 / +9.5 / +2.0
+   core_clk latency / skew          277.6 / 77.5 ps       278.8 / 75.4 ps
+   core_clk skew, clock report, SS  84.8 ps               73.9 ps
+   port skew                        39.8 ps               38.6 ps
+   power, sustained workload, TT    99.234 mW             99.156 mW
+   ===============================  ====================  ====================
+
+The latency and skew of the sign-off command in this table are over the
+registers that it times; the clock report's skew is over all sinks. The
+transmit figures stay within those listed for the window's miss in
+release 1.2 (setup -8.0, -3.8 and -2.5 ps at SS, TT and FF, hold -14.5 ps
+at SS), and the timing models carry them.
 
 Open items
 ==========
 
-The first item below stands in the sign-off pending list with its figures.
+The item below stands in the sign-off pending list with its figures.
 
-* The transmit window is missed by 4.3 ps of setup at SS and 0.4 ps at TT,
-  and by 17.8 ps of hold at SS and 1.8 ps at TT; FF meets it (signoff-18).
-  Until it closes, the top takes the derated figures in `Lanes and the PHY`_.
-* core_clk skew is 84.8 ps at SS over all 9,557 sinks in the project's clock
-  report, against the specification's 80 ps (final-18). The sign-off
-  command's clock checks pass. The ports' budgets count from the mean
-  arrival at the port registers, whose spread stays within 50 ps (39.8 ps,
-  signoff-18), so the top's timing of the ports is not affected.
+* The transmit window is missed by 7.5 ps of setup at SS, 3.1 ps at TT and
+  1.9 ps at FF, and by 13.8 ps of hold at SS; TT and FF meet hold
+  (signoff-19). Until it closes, the top takes the derated figures in
+  `Lanes and the PHY`_.

@@ -1,7 +1,7 @@
 Lane pin timing
 ===============
 
-Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on build/flow/6_final.odb, parasitics read from build/flow/6_final.spef, 56623 routed nets annotated, one corner a session.
+Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, measured on build/trim/6_final.odb, parasitics read from build/trim/6_final.spef, 56623 routed nets annotated, one corner a session.
 
 .. table:: Read lanes (ps)
 
@@ -27,18 +27,18 @@ Written by scripts/lane_table.py from the output of scripts/lane_table.tcl, meas
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
    Lane  Device  Pins             SS setup  SS hold  SS data - clock  FF setup  FF hold  FF data - clock
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
-   0     0       tx_data0[15:0]   -4.3      -16.1    -34.1 to -0.1    0.7       7.9      -15.8 to 0.8
-   0     1       tx_data0[31:16]  1.4       -16.4    -34.3 to -2.1    2.8       6.6      -17.2 to -0.1
-   0     2       tx_data0[47:32]  -1.0      -16.3    -34.6 to -3.2    2.7       6.5      -17.4 to -1.1
-   0     3       tx_data0[63:48]  -3.0      -16.7    -34.6 to -1.3    2.0       7.2      -16.5 to -0.5
-   0     4       tx_data0[79:64]  -1.2      -17.5    -35.5 to -3.0    2.6       7.0      -16.7 to -1.0
-   0     all     tx_data0[79:0]   -4.3      -17.5    -35.5 to -0.1    0.7       6.5      -17.4 to 0.8
-   1     5       tx_data1[15:0]   -1.8      -17.3    -35.2 to -2.5    1.7       8.2      -15.5 to -0.1
-   1     6       tx_data1[31:16]  3.6       -16.8    -34.6 to -4.3    0.7       8.2      -15.5 to 0.9
-   1     7       tx_data1[47:32]  -3.1      -16.0    -33.9 to -1.3    2.2       7.8      -16.0 to -0.1
-   1     8       tx_data1[63:48]  -1.1      -17.8    -35.8 to -3.2    2.9       7.1      -16.7 to -1.3
-   1     9       tx_data1[79:64]  -3.5      -17.0    -34.9 to -0.9    0.4       8.1      -15.6 to 1.1
-   1     all     tx_data1[79:0]   -3.5      -17.8    -35.8 to -0.9    0.4       7.1      -16.7 to 1.1
+   0     0       tx_data0[15:0]   -6.1      -13.2    -31.4 to 1.6     -1.6      9.3      -14.5 to 3.3
+   0     1       tx_data0[31:16]  -2.3      -8.5     -28.2 to -2.0    0.5       9.3      -14.6 to 1.3
+   0     2       tx_data0[47:32]  -6.5      -11.7    -31.4 to 2.0     -0.9      8.3      -15.5 to 2.8
+   0     3       tx_data0[63:48]  -6.3      -13.0    -31.2 to 1.8     -0.6      9.7      -14.1 to 2.3
+   0     4       tx_data0[79:64]  -5.5      -12.3    -30.5 to 1.1     -1.0      9.1      -14.7 to 2.7
+   0     all     tx_data0[79:0]   -6.5      -13.2    -31.4 to 2.0     -1.6      8.3      -15.5 to 3.3
+   1     5       tx_data1[15:0]   -5.9      -12.0    -30.0 to 1.4     -1.9      9.9      -13.8 to 3.6
+   1     6       tx_data1[31:16]  -7.0      -9.1     -29.2 to 5.9     -1.6      10.8     -13.4 to 3.2
+   1     7       tx_data1[47:32]  -7.5      -13.8    -32.0 to 2.9     0.2       9.2      -14.5 to 3.3
+   1     8       tx_data1[63:48]  -5.2      -12.6    -30.7 to 0.7     -0.7      8.5      -15.3 to 2.4
+   1     9       tx_data1[79:64]  -6.0      -13.5    -31.7 to 1.5     -1.9      9.6      -14.1 to 3.5
+   1     all     tx_data1[79:0]   -7.5      -13.8    -32.0 to 5.9     -1.9      8.5      -15.3 to 3.6
    ====  ======  ===============  ========  =======  ===============  ========  =======  ===============
 
 Setup and hold are the worst slacks of the device's pins, with the derate and

@@ -1123,6 +1123,86 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Register bridge, displaced writes and pointer bound`_
+   * - tree-19
+     - 807269f sources, on final-18
+     - OpenSTA sessions at SS and FF: core_clk sinks and the buffers above them, then seven buffers moved to LVT one at a time; earliest sink at SS 250.7 to 261.6 ps, skew 84.8 to 73.9 ps; FF hold +2.75 ps kept by leaving macro[5]'s buffer SLVT
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - lanes-19
+     - 807269f sources, on final-18
+     - transmit pins at SS, TT and FF with each launch cell in LVT, and with device buffer 2 in SLVT (in session: tx_clk latency unchanged; written and timed anew: falling edge 7.7 ps earlier at SS); per-pin plan without the device buffer 0.1 ps short of the listed figures
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - goal-18
+     - 6c19d68 configuration, on final-18 (-D layout=build/flow)
+     - ``--only frozen,timing,goals``: hold goals fail (hold_slack_ns -0.017846 against -0.0145, TT -0.001823 against 0); frozen stops on a layout compared with itself
+     - -4.3 (tx, SS)
+     - `-`
+     - -17.8 (tx, SS)
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - plan-19
+     - 6c19d68
+     - make trim-plan (2 min 46 s): 109 cells on 96 of 160 pins, least margin 0.81 ps over the listed figures (predicted SS setup -7.15, hold -13.64 ps)
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - trim-19
+     - 6c19d68 swap lists, on final-18
+     - make trim (1 min 37 s with the GDS): 118 cells swapped, SPEF equal to final-18's in every R and C; made again at 6c19d68 to the same database, DEF and netlist
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - signoff-19
+     - 6c19d68, run on trim-19 with ``--record`` (about 30 min beside the own checks and views)
+     - full sign-off run, SIGNOFF OPEN (transmit window only), 28 passed, frozen 25 of 25 and goals 15 of 15; record written; bench 18 of 18, mutants 29 of 30 and 19 of 20, gate-level 24 of 24, equivalence 12,542 registers, DRC, LVS, IR drop pass
+     - -7.5 (tx, SS); core +6.3
+     - `-`
+     - -13.8 (tx, SS); shift +2.0 (FF)
+     - 0
+     - 0
+     - 9,382.5
+     - `Trim ECO`_
+   * - checks-19
+     - 6c19d68, on trim-19
+     - own checks of ``make signoff``: clock report pass (core_clk SS 261.6 to 335.5 ps, skew 73.9; FF skew 59.7), scan shift (16 chains, 12,526 flops) with capture (second attempt, 565 s; the first timed out at 600 s under load), cell report (SLVT 4.01%), reset simulation, lane table, pointer delay (p 168.6 ps, 8.969 cycles), hold report (1,361 hold cells) pass
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
+   * - views-19
+     - 6c19d68, on trim-19
+     - make release-views (33 min beside the sign-off and checks), check PASS: models 2,635 arcs (func) and 2,632 (shift) with 2,520 compared to derated flat timing at SS and FF, SDC views within 0.00 ps of the constraints, netlists 55,921 and 354,512 cells
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `-`
+     - `Trim ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst
@@ -1143,3 +1223,4 @@ A dash marks a figure that the stage does not produce.
 .. _One-shot descriptor ECO: eco_once.rst
 .. _Transmit window, fifth attempt: launch_stage.rst
 .. _Register bridge, displaced writes and pointer bound: bridge_repair.rst
+.. _Trim ECO: trim.rst

@@ -13,12 +13,12 @@ cse,core_area_um2,26408.7
 cse,die_area_um2,27130
 cse,excepted_endpoints,2388
 cse,exceptions,18
-cse,hold_slack_ns,-0.017846
+cse,hold_slack_ns,-0.013801
 cse,max_delays_ns,1.12
 cse,multicycles,18
 cse,period_ns,1
-cse,power_mw,99.2344
-cse,setup_slack_ns,-0.004275
+cse,power_mw,99.1562
+cse,setup_slack_ns,-0.007471
 cse,synth_cells,51617
 cse,timed_endpoints,52508
 cse,wire_length_um,594963
