@@ -4,8 +4,9 @@ patience = 4
 
 # The database that is judged: the routed layout of make final (run 18) with
 # the trim ECO of make trim, written to build/trim. "-D layout=build/flow"
-# judges the layout of make final as routed; the frozen table then compares
-# it with itself. An earlier stage serves for the logic checks.
+# judges the layout of make final as routed; the frozen check then stops,
+# since it would compare that layout with itself, and the ECO's counts are
+# not measured. An earlier stage serves for the logic checks.
 [vars]
 stage = "6_final"
 layout = "build/trim"

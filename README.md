@@ -215,7 +215,8 @@ database, DEF, netlist, SPEF and GDS into `build/trim`. `signoff/cse.toml`
 judges that folder, with a `[frozen]` table that holds every port, pin,
 cell place and wire of the database of `make final` and the ECO's own
 targets as goals; `-D layout=build/flow` makes it judge the database of
-`make final` instead. `make trim-plan` writes `eco/trim_lanes.swaps`: it
+`make final` instead, where the frozen check stops and the ECO's counts go
+unmeasured. `make trim-plan` writes `eco/trim_lanes.swaps`: it
 times every transmit data pin with its launch cells as built and in LVT at
 SS, TT and FF (`eco/trim_measure.tcl`) and picks each pin's cells
 (`eco/trim_plan.py`); the list is committed and must be planned again after
