@@ -11,8 +11,10 @@ with the swap lists of commit 6c19d68. The sign-off command ran on it with
 ``--record`` (signoff-19), the own checks of ``make signoff`` after it, and
 ``make release-views`` wrote the views (views-19). The release is the
 commit tagged ``v1.5``, on which .ci/run passed. Between 6c19d68 and the
-release commit only documents, run records, the sign-off record and the
-pending list changed.
+release commit only documents, run records, the sign-off record, the
+pending list, comments of the sign-off configuration and the make rule
+that copies the run-time views into build/trim changed; ``make trim`` at
+6c19d68 wrote trim-19's database, DEF and netlist to the byte.
 
 Changes from release 1.4
 ========================
