@@ -53,7 +53,10 @@ Every own check of ``make signoff`` passes on trim-19: the clock report at
 SS and FF, the scan shift simulation through all 16 chains with capture,
 the cell report (SLVT 4.01%), the reset simulation, the lane table, the
 pointer delay (p 140.0 and 168.6 ps, 8.969 cycles at worst) and the hold
-report. The views passed their check (views-19).
+report. The views passed their check (views-19). ``make release-signoff``
+ran the sign-off command and the own checks again at commit 92cf7a0
+(release-19), with the same results and 29 checks passed, the record
+against signoff-19 among them.
 
 .. table:: Open items of release 1.5 (trim-19)
 

@@ -1203,6 +1203,16 @@ A dash marks a figure that the stage does not produce.
      - `-`
      - `-`
      - `Trim ECO`_
+   * - release-19
+     - 92cf7a0, on trim-19
+     - make release-signoff (52 min): signoff run SIGNOFF OPEN (transmit window only), 29 passed with the record against signoff-19; own checks all pass (clock report, scan shift in 557 s, cell report, reset simulation, lane table, pointer delay, hold report, floorplan picture), runs/ files unchanged
+     - -7.5 (tx, SS); core +6.3
+     - `-`
+     - -13.8 (tx, SS); shift +2.0 (FF)
+     - 0
+     - 0
+     - 9,382.5
+     - `Trim ECO`_
 
 .. _Trial placement and transmit lanes: trial_place.rst
 .. _Bench and mutants: bench.rst

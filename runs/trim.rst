@@ -66,6 +66,9 @@ swap lists and eco/trim_measure.tcl take what they found.
      - ``make release-views`` on trim-19
    * - breakdown-19
      - ``make tx-breakdown`` on trim-19, written to runs/tx_breakdown.txt
+   * - release-19
+     - ``make release-signoff`` at commit 92cf7a0 on trim-19: the sign-off
+       run without ``--record`` and every own check, in one make command
 
 core_clk skew
 =============
@@ -268,6 +271,13 @@ goal-18 shows the new goals failing on final-18:
 Its frozen check stopped, since it compares a layout with itself, and the
 goals on figures that only other checks measure (the ECO's counts, the
 bench and the die area) could not be judged in that run.
+
+``make release-signoff`` at commit 92cf7a0 (release-19) ran the sign-off
+command and every own check on trim-19 in one make command in 52 min and
+passed: SIGNOFF OPEN with 29 checks passed, the record against signoff-19
+among them, and each own check as above, the scan shift simulation in
+557 s. It rewrote the lane table, the pointer delay and the floorplan
+picture to the same bytes.
 
 ``make trim`` run again at commit 6c19d68, after the comments of
 eco/trim_clock.swaps changed, wrote the same database, DEF and netlist to

@@ -31,7 +31,9 @@ final-18 from the sources of commit 807269f (runs cts-18 to final-18), and
 `make trim` made trim-19 from it with the swap lists of commit 6c19d68.
 The sign-off command then ran on trim-19 with `--record` (signoff-19), the
 own checks of `make signoff` after it, and `make release-views` wrote the
-views (views-19). The sign-off ends SIGNOFF OPEN: 28 checks pass, among
+views (views-19); `make release-signoff` ran the sign-off command and the
+own checks again at commit 92cf7a0 (release-19), where the record check
+passes too. The sign-off ends SIGNOFF OPEN: 28 checks pass, among
 them the frozen layout and the ECO's goals, equivalence of the final
 netlist to synthesis, gate-level simulation of all twelve runs on both
 netlists, the bench, mutants, coverage, DRC, LVS and IR drop, and only the
@@ -300,6 +302,9 @@ Noticed and not yet acted on:
   plan's (plan-19 against signoff-19). The least margin over a listed
   figure is 0.5 ps (setup at SS). `make trim-plan` must run again after any
   new `make final`, whose cell names differ.
+- The scan shift simulation took 557 and 565 s of its 600 s limit on
+  trim-19, and once stopped at the limit while the sign-off run and the
+  views shared the machine (checks-19, release-19).
 - The latest core_clk sinks (predictor slice registers, 335.5 ps at SS)
   were left where they are: the trim delays the earliest sinks, and no tree
   was built again.
